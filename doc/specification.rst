@@ -1,0 +1,345 @@
+Guillemot-RPE specification
+===========================
+
+Guillemot-RPE finds candidate barcodes and 2D codes in each camera frame of a
+fixed-mount reader, before the decoder cores see the frame. Pixels arrive from
+the ISP on a 32-bit AXI4-Stream. A pyramid builder reduces each frame to an
+eighth-scale grid of four channels, a small convolutional network runs on that
+grid in a 4 x 8 weight-stationary INT8 array, and non-maximum suppression sends
+the 32 strongest candidates out on a 64-bit stream. A register ring on its own
+clock sets the layer shapes and loads the weights. The block is built in ASAP7
+at 1.0 GHz and closed flat as one level.
+
+What is seen at the ports and in the registers is defined in the interface
+document (``doc/interface.rst``). This document describes how the block is
+built to meet it.
+
+Data flow
+---------
+
+================  =================  ==========================================================
+Unit              Module             Function
+================  =================  ==========================================================
+Pyramid builder   ``rpe_pyramid``    input register slice, frame and row counting, half and
+                                     quarter means, Haar split, grid row writes
+Window unit       ``rpe_window``     the four grid line buffers, 3 x 3 taps for layer 0,
+                                     1 x 1 reads of a feature bank for later layers
+Sequencer         ``rpe_sequencer``  layer, segment, output group, input group and tap loops,
+                                     weight fetch, grid row and bank control
+MAC array         ``rpe_mac_array``  weight banks, 32 weight registers, 4 x 8 multipliers,
+                                     column adder trees, 16 accumulators of 24 bits per column
+Requantizer       ``rpe_requant``    shift, saturation and ReLU, feature bank writes
+Heatmap           ``rpe_heatmap``    score, angle and type of each head output
+Suppression       ``rpe_nms``        heatmap row buffer, 3 x 3 local maximum, sorted list,
+                                     candidate stream
+Ring node         ``rpe_ring_node``  ring protocol on ``ring_clk``
+Registers         ``rpe_registers``  configuration and status on ``ring_clk``, write guard,
+                                     layer table check
+Crossings         ``rpe_cdc_fifo``,  weight FIFO with Gray pointers, two-flop synchronizers
+                  ``rpe_sync``
+Wrappers          ``rpe_clock_gate`` ICG cell, SRAM macros
+                  and the memory
+                  wrappers
+================  =================  ==========================================================
+
+The number of array columns is the parameter ``COLS``, held at 8. A weight set
+of 4 x 8 INT8 weights is 256 bits, which the two weight banks deliver in two
+cycles of 128 bits. With 9 to 12 columns a set would need three cycles and a
+six-cycle swap, and with 6 or 7 columns the 8-channel head and the feature bank
+word of two cells by eight channels no longer fit, so 8 is the only size that
+meets the throughput, the swap limit and the bank layout together.
+
+Network schedule
+~~~~~~~~~~~~~~~~
+
+The engine processes one output grid row at a time. For output row r it runs
+every layer over the row before it moves on:
+
+.. code-block:: text
+
+   for layer L in 0 .. LAYERS
+     for segment s in 0 .. W/128 - 1            (16 cells)
+       for output group g                      (8 output channels)
+         for input group i, or tap t (layer 0)
+           fetch weight set, then 16 positions, one cell per cycle
+
+A weight set stays in the array for the 16 positions of a segment. Loading the
+next set takes two cycles, so the array is busy 16 of every 18 cycles, 28.4 of
+its 32 MACs per cycle. At the first pass of an output group the accumulators
+are loaded with zero plus the first products. After the last pass each
+accumulator holds the full sum of its cell, and the requantizer drains it
+while the next output group's first pass overwrites it, position by position.
+
+Layer 0 reads its inputs from the grid line buffers and writes feature bank
+``u_fmap0``. Each later layer reads the bank that the previous layer wrote and
+writes the other one. The head writes no bank: its outputs go to the heatmap.
+Before a layer starts, the sequencer waits until the previous layer's last
+writes have reached the bank.
+
+The row r needs grid rows r-1, r and r+1 (zero outside the grid). Four grid
+line buffers rotate: three feed the window while the fourth fills, so the next
+row, and at the end of a frame the first rows of the next frame, arrive while
+the array works.
+
+Weight swap
+~~~~~~~~~~~
+
+The sequencer's decision register is the weight bank address register, placed
+beside the banks. Counting edges from the one that loads the first address of
+a set:
+
+==========  =============================================================
+Edge        Event
+==========  =============================================================
+0           the address register loads the set's first word address
+1           the banks capture the address
+2           the bank output register takes the first 128 bits
+3           the distribution register in the array takes them
+4           rows 0 and 1 of the weight registers load
+5           rows 2 and 3 load, and the set is complete
+==========  =============================================================
+
+The second address follows one edge behind the first. An assertion in the RTL
+counts the edges from each decision to the last weight-register load of its
+set and fails above five. The sequencer issues each decision so that only the
+two load cycles stall the array.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The multiplier products and the column sums are registered stages. The
+accumulator stage, a 24-bit add with its load mux, closes in one cycle. The
+current layer's shift is held in a register beside the array, because the
+requantizer uses it there.
+
+Feature banks
+~~~~~~~~~~~~~
+
+A bank word holds two cells of eight channels: cell 2k in bits 63:0 and cell
+2k+1 in bits 127:64, channel c of a cell in byte c. Word address
+4 (x/2) + c/8 holds channels c/8 of cells x and x+1 (x even). The macro has no
+write mask, so the requantizer writes whole words, one per pair of cells of an
+output group. The array reads one word every second cycle. The bank is single
+ported, so reads and writes take alternate cycles.
+
+Line buffers
+~~~~~~~~~~~~
+
+============  ===========  ========================================================
+Instance      Macro        Contents
+============  ===========  ========================================================
+u_lb_half     128 x 64     pair sums of the current even pixel row, four 16-bit
+                           lanes per word (512 sums at W = 1024)
+u_lb_quarter  128 x 64     words 0 to 63: pair sums of the current even half row;
+                           words 64 to 95: the current even quarter row, eight
+                           pixels per word
+u_lb_grid0-3  64 x 64      one grid row each, two cells of four channels per word,
+                           cell 2k in bits 31:0, channel c in byte c
+u_lb_heat     64 x 64      two heatmap rows of 128 entries of 16 bits, four per
+                           word, rows alternate between words 0-31 and 32-63
+============  ===========  ========================================================
+
+The write masks of the regfiles are tied high, and full words are written from
+staging registers.
+
+Suppression
+~~~~~~~~~~~
+
+A heatmap entry is 16 bits: score in bits 15:8, angle in 7:3, type in 2:0. The
+suppression unit keeps two heatmap rows in ``u_lb_heat``. While row r arrives
+it evaluates row r-1 against rows r-2, r-1 and r. After the frame's last row it
+evaluates that row once more against nothing below, then sends the list. The
+sequencer does not start the head layer of any row other than a frame's row 0
+while the previous frame's list is still being sent, and does not start the
+head layer of a frame's row 0 until the previous frame's last row has been
+evaluated.
+
+Memories
+--------
+
+============================  ====================  ======  =========================================
+Instance                      Macro                 Count   Use
+============================  ====================  ======  =========================================
+``u_lb_half``                 fakeregfile_128x64    1       pyramid, half level
+``u_lb_quarter``              fakeregfile_128x64    1       pyramid, quarter level
+``u_lb_grid0`` - ``3``        fakeregfile_64x64     4       grid rows
+``u_lb_heat``                 fakeregfile_64x64     1       heatmap rows
+``u_fmap0``, ``u_fmap1``      fakeram_256x128       2       feature maps, ping-pong
+``u_wbank0``, ``u_wbank1``    fakeram_256x64        2       weight bits 63:0 and 127:64
+============================  ====================  ======  =========================================
+
+Each macro sits behind a wrapper named for its use (``rpe_pyramid_buffer``,
+``rpe_grid_buffer``, ``rpe_heat_buffer``, ``rpe_fmap_bank``,
+``rpe_weight_bank``), and the wrapper's instance carries the name above. The
+macro inside is ``u_macro``. The macros have typical timing only, so every
+figure that touches them is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk`` drives every unit except the ring node, the registers and the ring side
+of the weight FIFO, which run on ``ring_clk``. The two clocks are asynchronous.
+
+===============================  ===========================  ==============================
+Crossing                         From, to                     Scheme
+===============================  ===========================  ==============================
+weight FIFO pointers             both ways                    Gray code, two-flop synchronizer
+weight FIFO data                 ``ring_clk`` to ``clk``      held in the FIFO, read after
+                                                              the write pointer is synchronized
+run (``run`` and table valid     ``ring_clk`` to ``clk``      two-flop synchronizer
+and no weights pending)
+stopped, busy                    ``clk`` to ``ring_clk``      two-flop synchronizer
+stream error event               ``clk`` to ``ring_clk``      toggle through a two-flop
+                                                              synchronizer
+frame count                      ``clk`` to ``ring_clk``      Gray code, two-flop synchronizer
+configuration fields             ``ring_clk`` to ``clk``      static: written only while the
+                                                              core is stopped
+core reset                       ``clk`` to ``ring_clk``      two-flop synchronizer
+ring reset                       ``ring_clk`` to ``clk``      two-flop synchronizer
+===============================  ===========================  ==============================
+
+Each reset pin is sampled by a two-flop synchronizer of its own domain. Every
+other register that needs a reset takes it synchronously, because the ASAP7
+scan flops have no asynchronous reset. Datapath registers (accumulators,
+weights, window and bank data) have none. Each domain's reset is also passed,
+synchronized, to the other domain, where it clears that side of the weight
+FIFO. The ring reset seen in the core domain aborts the frame in progress
+(pyramid, sequencer, array control, requantizer, heatmap and the list being
+built), but lets a list that is being sent finish.
+
+Clock gating is explicit. Accumulator entries, weight registers, list entries
+and staging registers are gated by ``rpe_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable.
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0
+to 6 hold the ``clk`` registers and chain 7 the ``ring_clk`` registers, so no
+chain mixes clocks. No chain ends on a synchronizer's first stage.
+
+Unit interfaces
+---------------
+
+These signals connect the units in ``guillemot_rpe``. All are on ``clk`` unless
+stated, and active high.
+
+Configuration (from ``rpe_registers``, static while the core runs):
+``cfg_width_units[2:0]``, ``cfg_height_units[5:0]``, ``cfg_threshold[7:0]``,
+``cfg_layers[2:0]``, ``cfg_out_groups[15:0]`` (two bits per layer, layer L in
+bits 2L+1:2L), ``cfg_shift[39:0]`` (five bits per layer) and ``cfg_relu[7:0]``.
+
+Core control (in ``guillemot_rpe`` and the sequencer):
+
+* ``core_rst`` is the synchronized core reset. ``abort`` is the synchronized
+  ring reset seen on ``clk``. Units that build a frame clear their frame state
+  while either is high.
+* ``run_core`` is the synchronized ``run_request`` of the registers, which is
+  ``CTRL.run`` and a valid table and no pending weight words.
+* ``frame_start`` (pyramid) pulses when the first beat of a frame is accepted.
+* ``core_busy`` is high from ``frame_start`` until the frame's ``cand_last``
+  beat transfers, and ``core_stopped`` is high while ``run_core`` is low and no
+  frame is in progress. Both are registers.
+
+Pyramid to window (grid row writes):
+``grid_wr_en``, ``grid_wr_buffer[1:0]``, ``grid_wr_addr[5:0]``,
+``grid_wr_data[63:0]``. The pyramid writes grid row n (counted from reset,
+across frames) into buffer n mod 4, and pulses ``grid_row_done`` with
+``grid_row_first`` and ``grid_row_last`` after its last word. It starts a new
+grid row only while it holds a credit. It has four credits after reset and
+gains one for each ``grid_row_release`` pulse of the sequencer.
+
+Weight FIFO to array (core side): ``weight_valid``, ``weight_addr[7:0]``,
+``weight_data[127:0]``, ``weight_pop``. The sequencer pops a word and writes
+it into the banks in the same cycle, only while no frame is in progress.
+
+Requantizer to heatmap: ``head_valid``, ``head_x[6:0]``, ``head_y[6:0]``,
+``head_data[63:0]`` (output c in byte c), ``head_row_last``,
+``head_frame_last``. Cells come in raster order, one per cycle at most.
+
+Heatmap to suppression: the same fields with ``heat_entry[15:0]`` in place of
+``head_data``.
+
+Suppression to sequencer: ``nms_row0_ready`` (the previous frame's last row
+has been evaluated) and ``nms_row_ready`` (that, and no list is being sent).
+
+Suppression to core control: ``list_done`` pulses when a ``cand_last`` beat
+transfers.
+
+Weight FIFO, ring side (from ``rpe_registers``): ``weight_push``,
+``weight_push_addr[7:0]``, ``weight_push_data[127:0]``, ``weight_full``,
+``weight_empty`` (all words written, as the ring side sees it).
+
+Floorplan
+---------
+
+The die is a 5:1 rectangle sized from the first synthesis at 52 % starting
+utilization. Data flow runs west to east along the strip: the pyramid under the
+``pix_`` pins at the west end of the north edge, the grid buffers, the feature
+banks, the array between the weight banks, and the heatmap, suppression,
+candidate registers and ring logic at the east end. The ``cand_`` pins are on
+the east half of the south edge, the ``ring_`` pins on the east edge, and the
+``scan_`` pins on the west edge.
+
+=============  =================  ============================================  ==================================
+Region         x (first cut, um)  Logic                                         Macros
+=============  =================  ============================================  ==================================
+Pyramid        0 to 40            pixel input registers, pyramid builder        ``u_lb_half``, ``u_lb_quarter``
+                                                                                north
+Grid buffers   40 to 100          window unit, line-buffer side                 ``u_lb_grid0``, ``1`` north,
+                                                                                ``2``, ``3`` south
+Feature banks  100 to 190         window unit, bank side; requantizer writes    ``u_fmap0`` north, ``u_fmap1``
+                                                                                south
+Array          190 to 280         MAC array, weight registers, accumulators,    ``u_wbank0`` north, ``u_wbank1``
+                                  sequencer                                     south
+Output         280 to 332         heatmap, suppression, candidate registers,    ``u_lb_heat`` south
+                                  ring node and crossings
+=============  =================  ============================================  ==================================
+
+The 256 x 128 banks are 84 um tall, so they lie on their side. Every macro
+keeps a halo of at least 2 um, a channel of at least 10 um where two pin edges
+face each other, and a soft blockage a few um deep in front of its pin edge.
+The array region is kept below 70 % density.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9
+straps are the block's supply pins. M7 carries no power, so all seven signal
+layers keep their capacity over the macros. Static IR drop stays within 2 % on
+each rail, with 4, 3, 2.5 and 1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and
+64 x 64 macros on top of the logic's own power.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the north pin in the middle of the strip and runs a
+balanced trunk along the core's length. The SRAM clock pins are taken off the
+macro tree and hung on the register tree, about 40 ps ahead of the registers
+that feed them, so that the macros' hold (50 ps, 55 ps with the 10 % derate of
+typical-only views) is met with at most one delay cell per input. The targets
+are 30 ps of skew at the port registers and about 300 ps of insertion at the
+slow corner. The ``ring_clk`` tree is local to the east end.
+
+Budgets
+-------
+
+=====================  ==================================================================
+Item                   Budget
+=====================  ==================================================================
+Logic per ``clk``      about 830 ps at SS: 1000 less 30 of uncertainty, about 50 of OCV and
+stage                  about 90 for the scan flop's clock-to-output and setup
+SRAM read              218 ps clock to output, 240 ps with the derate, captured in a
+                       register within 20 um
+Pixel inputs           350 ps outside, about 570 ps to the first register
+Candidate outputs      500 ps outside, about 420 ps from the clock pin to the port
+Ring ports             4.5 ns each way at 10 ns
+Crossings              ``set_max_delay`` of 1.0 ns
+SLVT                   at most 28 % of cells
+Throughput             16 of every 18 cycles busy, 88.9 %; the target is 87.5 %
+=====================  ==================================================================
+
+Port delays count from the mean clock arrival at the registers, so hold at the
+ports needs only the skew.
+
+Throughput is measured by the testbench over back-to-back frames after the
+first frame's fill, as the MACs that the configured network needs divided by
+4 x ``COLS`` times the cycles measured, and printed as
+``FIGURE mac_utilization_pct``.
