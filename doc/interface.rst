@@ -78,7 +78,8 @@ Candidate stream
 
 At the end of each frame the block sends the frame's candidate list, strongest
 first, one 64-bit word per beat, with ``cand_last`` on the final beat. A frame
-with no candidate sends one beat with the ``empty`` bit set.
+with no candidate sends one beat with the ``empty`` bit set. That word holds only the ``empty`` bit and the
+``frame`` field.
 
 =======  ==========  =================================================================
 Bits     Field       Meaning
@@ -180,7 +181,8 @@ Addr     Register         Access  Fields
                                   [12:8] requantization shift, [16] ReLU
 =======  ===============  ======  ============================================================
 
-Reset values: ``CTRL`` 0, ``ERROR`` 0, ``FRAME_SHAPE`` 0 (128 x 16), ``THRESHOLD``
+Writes to read-only registers are ignored and set no error bit. Reserved bits
+read as 0 and ignore writes. Reset values: ``CTRL`` 0, ``ERROR`` 0, ``FRAME_SHAPE`` 0 (128 x 16), ``THRESHOLD``
 0, ``LAYERS`` 0 (one layer), every ``LAYER`` 0 (8 outputs, shift 0, no ReLU).
 ``FRAME_COUNT`` is kept in the core and cleared by the core reset only.
 
@@ -209,7 +211,9 @@ Configuration writes
 
 A guarded register accepts a write only if ``CTRL.run`` has read 0 for at least
 the four preceding ``ring_clk`` cycles and ``STATUS.stopped`` is 1. Otherwise
-the write is dropped and sets ``ERROR.config``. Because the core acknowledges a
+the write is dropped and sets ``ERROR.config``. The ring reset holds
+``CTRL.run`` at 0, so it counts as four such cycles: after a ring reset a
+guarded write waits only for ``STATUS.stopped``. Because the core acknowledges a
 clear ``run`` through a synchronizer before ``stopped`` can read 1, a write that
 is accepted can never reach a frame in progress. ``CTRL``, ``ERROR`` and the
 read-only registers are never guarded.
@@ -285,7 +289,7 @@ then requantized once, as the fixed-point resize rules of the *Fixed and
 Floating point VHDL FAQ* (section "Why can't I say X <= '0' & Y") describe for
 a truncating resize: an arithmetic shift right by the layer's shift, then
 saturation to -128 to 127, then, if the layer has ReLU, negative values become
-0. Inputs outside the grid are zero. The sum is exact for every table, because
+0. ReLU applies to the head too, when its bit is set. Inputs outside the grid are zero. The sum is exact for every table, because
 no sum can exceed 36 x 2^14 in magnitude.
 
 Heatmap and suppression
