@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=small +seed=1",
@@ -68,7 +68,8 @@
       "+test=stream +seed=8",
       "+test=min_reset +seed=7",
       "+test=min_reset +seed=9"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rpe_model.py",

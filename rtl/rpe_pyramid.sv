@@ -54,6 +54,7 @@ module rpe_pyramid (
   logic        skid_valid_next;
   logic        in_frame;
   logic        in_frame_next;
+  logic        stall;
 
   assign pix_tready = tready_q;
   assign accept = pix_tvalid & tready_q;
@@ -98,7 +99,6 @@ module rpe_pyramid (
   logic [2:0] credits;
   logic       at_grid_start;
   logic       has_credit;
-  logic       stall;
   logic       start;
   logic       discard;
   logic       advance;

@@ -332,7 +332,7 @@ module guillemot_rpe_tb;
     ring_pin_history[ring_edge % 256] = ring_rst_n;
   end
 
-  // Pin level at a past edge; before the first edge the pins are held low
+  // Pin level at a past edge, low before the first edge
   function automatic bit core_pin(input int edge_index);
     if (edge_index < 1)
       return 1'b0;
@@ -595,12 +595,14 @@ module guillemot_rpe_tb;
     int e;
     bit in_reset;
     bit near_reset;
+    // The outputs must be low from the fourth edge after rst_n falls until the
+    // synchronizer lets go, two edges after it rises
     e = core_edge;
-    in_reset = (e >= 3) && !core_pin(e - 2);
-    near_reset = !rst_n || !core_pin(e) || !core_pin(e - 1) || !core_pin(e - 2);
+    in_reset = (e >= 4) && !core_pin(e - 2) && !core_pin(e - 3);
+    near_reset = !rst_n || !core_pin(e) || !core_pin(e - 1) || !core_pin(e - 2) || !core_pin(e - 3);
 
     // A core reset loses every list, and FRAME_COUNT clears
-    if (in_reset && core_pin(e - 3)) begin
+    if (in_reset && core_pin(e - 4)) begin
       list_queue.delete();
       list_beat = 0;
       bench_frame_count = 0;
@@ -612,7 +614,7 @@ module guillemot_rpe_tb;
     // Ready, with random stalls
     cand_ready = !cand_hold && (cand_ready_pct >= 100 || int'(rnd() % 100) < cand_ready_pct);
 
-    if (!finished && e >= 3) begin
+    if (!finished && e >= 4) begin
       // No port takes a transfer while the core is in reset
       if (in_reset && (pix_tready || cand_valid))
         fail($sformatf("core in reset, but pix_tready %0d cand_valid %0d", pix_tready, cand_valid));
@@ -733,11 +735,9 @@ module guillemot_rpe_tb;
   int config_edge = 0;
   int hint_stopped = 2;
   int hint_core_reset = 0;
-  int last_write_outcome = EXP_AUTO;
   int weight_accepted = 0;
   int weight_refused = 0;
   int weight_unknown = 0;
-  int weight_packets_seen = 0;
   int ring_words_checked = 0;
 
   // Read results
@@ -818,11 +818,9 @@ module guillemot_rpe_tb;
       unknown = 1'b1;
     else if (reg_value[ADDR_CTRL[5:0]][0])
       return EXP_REFUSE;
+    // A ring reset counts as four cycles of run at 0
     d = e - run_clear_edge;
-    if (run_clear_by_reset) begin
-      if (d <= 7)
-        unknown = 1'b1;
-    end else begin
+    if (!run_clear_by_reset) begin
       if (d <= 3)
         return EXP_REFUSE;
       if (d == 4)
@@ -869,14 +867,12 @@ module guillemot_rpe_tb;
         set_error(ERR_CONFIG, 2);
       end
       config_edge = e;
-      last_write_outcome = outcome;
     end
   endfunction
 
   function automatic void model_weight(input int e);
     int outcome;
     outcome = (node_outcome == EXP_AUTO) ? guard_outcome(e, 1'b1) : node_outcome;
-    weight_packets_seen++;
     if (outcome == EXP_ACCEPT) begin
       weight_accepted++;
     end else if (outcome == EXP_REFUSE) begin
@@ -1675,12 +1671,10 @@ module guillemot_rpe_tb;
   endtask
 
   task automatic test_guard();
-    logic [31:0] value;
     logic [31:0] shape;
     logic [31:0] threshold;
     logic [127:0] poison;
     int groups [8];
-    int beats;
 
     load_case(CASE_TINY);
     power_on_reset();
@@ -1867,7 +1861,6 @@ module guillemot_rpe_tb;
     logic [31:0] value;
     logic [31:0] threshold;
     logic [127:0] poison;
-    int beats;
 
     load_case(CASE_SMALL);
     power_on_reset();
@@ -2115,7 +2108,7 @@ module guillemot_rpe_tb;
   endtask
 
   // Bring the block back to a known state after a reset, and prove it works
-  // weight_rule: ERROR.weight after a core reset must read 0, must read 1, or may read either (2)
+  // The weight rule says whether ERROR.weight must read 0 or 1 after a core reset, or either (2)
   task automatic recover(input int kind, input bit check_weight, input int weight_rule, input bit reload_all);
     logic [31:0] value;
     bit weight_flag;
@@ -2127,7 +2120,7 @@ module guillemot_rpe_tb;
       hint_core_reset = 0;
     end
     if (kind == RESET_CORE) begin
-      // The configuration stays; only ERROR.weight may have been raised
+      // The configuration stays, and only ERROR.weight may have been raised
       reg_read(ADDR_ERROR, value);
       weight_flag = value[1];
       if (weight_rule == 1 && !weight_flag)
@@ -2236,7 +2229,6 @@ module guillemot_rpe_tb;
 
   initial begin : main
     string text;
-    real limit;
 
     for (int i = 0; i < 64; i++) begin
       reg_value[i] = 32'h0;
@@ -2329,6 +2321,8 @@ module guillemot_rpe_tb;
         fail("candidate lists still outstanding at the end");
       note($sformatf("%0d candidate lists, %0d candidate beats, %0d pixel beats, %0d ring words checked",
                      lists_done, cand_beats, pix_beats_accepted, ring_words_checked));
+      note($sformatf("weight words accepted %0d, refused %0d, at a reset %0d; %0d core resets", weight_accepted,
+                     weight_refused, weight_unknown, core_resets_seen));
       $display("FIGURE cycles %0d", core_cycles);
       finished = 1'b1;
       $display("BENCH PASS");

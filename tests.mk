@@ -1,0 +1,24 @@
+# Verification targets
+
+SIGNOFF_CONFIG := signoff/guillemot_rpe.toml
+
+.PHONY: model-check xprop function mutants ci
+
+# regenerate the test vectors and compare with the committed ones
+model-check:
+	python3 model/make_cases.py --check
+
+# four-state simulation: no control output unknown after reset
+xprop:
+	bash tests/xprop/run.sh
+
+# design description and testbench on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+# mutants, with the design and bench checks they rest on
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# everything that runs on each landing
+ci: model-check xprop mutants flow-ci
