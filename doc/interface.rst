@@ -348,8 +348,9 @@ domain, which clears its side of the weight FIFO.
 Reset                  Effect
 =====================  ==========================================================================
 ``rst_n`` alone        The core returns to its reset state. ``pix_tready`` and ``cand_valid`` go
-                       low within three ``clk`` cycles, a frame in progress and a candidate list
-                       being sent are lost, and ``FRAME_COUNT`` clears. The configuration and
+                       low by the fourth ``clk`` edge after ``rst_n`` falls. A frame in progress,
+                       any beat taken before that edge, and a candidate list being sent are
+                       lost, and ``FRAME_COUNT`` clears. The configuration and
                        ``CTRL.run`` are kept, so the engine waits for a new ``pix_tuser`` beat
                        after the reset. Ring traffic goes on. Register reads and writes work,
                        ``STATUS.core_reset`` reads 1, and weight words are dropped with

@@ -9,7 +9,8 @@ module guillemot_rpe_tb;
   localparam int CASE_SMALL = 1;
   localparam int CASE_TINY = 2;
   localparam int CASE_EMPTY = 3;
-  localparam int CASES = 4;
+  localparam int CASE_BLOCKS = 4;
+  localparam int CASES = 5;
   localparam int MAX_PIXELS = 16384;
   localparam int MAX_CANDS = 256;
   localparam int MAX_REGS = 128;
@@ -161,7 +162,7 @@ module guillemot_rpe_tb;
   // Test vectors
   //--------------------------------------------------------------------------
 
-  string case_names [CASES] = '{"workload", "small", "tiny", "empty"};
+  string case_names [CASES] = '{"workload", "small", "tiny", "empty", "blocks"};
   bit case_loaded [CASES];
   int case_frames [CASES];
   int case_beats [CASES];
@@ -308,6 +309,156 @@ module guillemot_rpe_tb;
     note($sformatf("case %s: %0d x %0d pixels, %0d frames, %0d sets, %0d MACs per frame, %0d candidate beats",
                    case_names[c], case_width[c], case_height[c], case_frames[c], case_sets[c], case_macs[c],
                    case_cands[c]));
+    case_loaded[c] = 1'b1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Block frames
+  //--------------------------------------------------------------------------
+
+  // Every grid cell of a block frame is one constant 8 x 8 block of pixels, and
+  // the network is one layer whose only weight passes channel 0 of the centre
+  // tap to output 0. A cell's score is then its pixel value less 128, with
+  // angle 16 and type 0, so the bench can place each score and work out the
+  // candidate list itself.
+  localparam int BLOCK_FRAMES = 2;
+  localparam int BLOCK_COLUMNS = 16;
+  localparam int BLOCK_ROWS = 2;
+  localparam int BLOCK_THRESHOLD = -100;
+
+  int block_score [BLOCK_FRAMES][BLOCK_ROWS][BLOCK_COLUMNS];
+
+  // Write the expected list of a block frame from cand_mem[base] on, and return its beats
+  function automatic int block_list(input int f, input int base);
+    int list_x [32];
+    int list_y [32];
+    int list_score [32];
+    int count;
+    int s;
+    int n;
+    int position;
+    bit local_max;
+    bit earlier;
+
+    count = 0;
+    for (int y = 0; y < BLOCK_ROWS; y++) begin
+      for (int x = 0; x < BLOCK_COLUMNS; x++) begin
+        // Beat earlier neighbours strictly and later ones at least equally
+        s = block_score[f][y][x];
+        local_max = (s >= BLOCK_THRESHOLD);
+        for (int dy = -1; dy <= 1; dy++) begin
+          for (int dx = -1; dx <= 1; dx++) begin
+            if ((dx != 0 || dy != 0) && y + dy >= 0 && y + dy < BLOCK_ROWS && x + dx >= 0 &&
+                x + dx < BLOCK_COLUMNS) begin
+              n = block_score[f][y + dy][x + dx];
+              earlier = (dy < 0) || (dy == 0 && dx < 0);
+              if (earlier ? (s <= n) : (s < n))
+                local_max = 1'b0;
+            end
+          end
+        end
+
+        // Insert behind every entry of equal or higher score
+        if (local_max && (count < 32 || s > list_score[31])) begin
+          if (count == 32)
+            count = 31;
+          position = count;
+          while (position > 0 && list_score[position - 1] < s) begin
+            list_x[position] = list_x[position - 1];
+            list_y[position] = list_y[position - 1];
+            list_score[position] = list_score[position - 1];
+            position--;
+          end
+          list_x[position] = x;
+          list_y[position] = y;
+          list_score[position] = s;
+          count++;
+        end
+      end
+    end
+
+    if (count == 0) begin
+      cand_mem[base] = 64'h0000_0000_4000_0000;
+      return 1;
+    end
+    for (int r = 0; r < count; r++)
+      cand_mem[base + r] = {16'h0, 11'h0, 5'(r), 2'b00, 3'd0, 5'd16, 8'(list_score[r]), 7'(list_y[r]), 7'(list_x[r])};
+    return count;
+  endfunction
+
+  task automatic build_block_case();
+    int c;
+    int base;
+    int row_beats;
+    logic [7:0] level;
+
+    c = CASE_BLOCKS;
+    if (case_loaded[c])
+      return;
+    note("building case blocks");
+    for (int f = 0; f < BLOCK_FRAMES; f++)
+      for (int y = 0; y < BLOCK_ROWS; y++)
+        for (int x = 0; x < BLOCK_COLUMNS; x++)
+          block_score[f][y][x] = -128;
+
+    // Frame 0: lower cells equal to, or one below, their upper neighbour
+    block_score[0][0][3] = 2;
+    block_score[0][1][3] = 2;
+    block_score[0][0][7] = 3;
+    block_score[0][1][7] = 2;
+    block_score[0][0][11] = -2;
+    block_score[0][1][11] = -3;
+
+    // Frame 0 ends on a strong cell, which the next frame's first row must not see
+    block_score[0][1][15] = 100;
+
+    // Frame 1: equal scores that are sent in raster order
+    block_score[1][0][0] = 50;
+    block_score[1][0][9] = 60;
+    block_score[1][1][5] = 60;
+
+    // Registers: 128 x 16 pixels, one layer of eight outputs with shift 0
+    case_width[c] = 8 * BLOCK_COLUMNS;
+    case_height[c] = 8 * BLOCK_ROWS;
+    regs_mem[c * MAX_REGS + 0] = {20'h0, ADDR_FRAME_SHAPE};
+    regs_mem[c * MAX_REGS + 1] = {18'h0, 6'(case_height[c] / 16 - 1), 5'h0, 3'(case_width[c] / 128 - 1)};
+    regs_mem[c * MAX_REGS + 2] = {20'h0, ADDR_THRESHOLD};
+    regs_mem[c * MAX_REGS + 3] = {24'h0, 8'(BLOCK_THRESHOLD)};
+    regs_mem[c * MAX_REGS + 4] = {20'h0, ADDR_LAYERS};
+    regs_mem[c * MAX_REGS + 5] = 32'h0;
+    regs_mem[c * MAX_REGS + 6] = {20'h0, ADDR_LAYER0};
+    regs_mem[c * MAX_REGS + 7] = 32'h0;
+    regs_mem[c * MAX_REGS + 8] = 32'hffff_ffff;
+    case_reg_count[c] = 4;
+
+    // Weights: one set per tap, and weight 1 only in byte 0 of the centre tap's set
+    case_sets[c] = 9;
+    case_weight_words[c] = 2 * case_sets[c];
+    for (int w = 0; w < case_weight_words[c]; w++)
+      weight_mem[c * MAX_WEIGHTS + w] = 128'h0;
+    weight_mem[c * MAX_WEIGHTS + 8] = 128'h1;
+
+    // Pixels, four of one block per beat
+    row_beats = case_width[c] / 4;
+    case_beats[c] = row_beats * case_height[c];
+    for (int f = 0; f < BLOCK_FRAMES; f++) begin
+      for (int i = 0; i < case_beats[c]; i++) begin
+        level = 8'(block_score[f][i / row_beats / 8][(i % row_beats) / 2] + 128);
+        pixel_mem[c * MAX_PIXELS + f * case_beats[c] + i] = {4{level}};
+      end
+    end
+
+    // Expected lists
+    base = 0;
+    for (int f = 0; f < BLOCK_FRAMES; f++) begin
+      case_frame_base[c][f] = base;
+      case_frame_cands[c][f] = block_list(f, c * MAX_CANDS + base);
+      note($sformatf("block frame %0d: %0d candidate beats", f, case_frame_cands[c][f]));
+      base += case_frame_cands[c][f];
+    end
+    case_frames[c] = BLOCK_FRAMES;
+    case_cands[c] = base;
+    case_macs[c] = BLOCK_COLUMNS * BLOCK_ROWS * 4 * 8 * 9;
     case_loaded[c] = 1'b1;
   endtask
 
@@ -1452,6 +1603,7 @@ module guillemot_rpe_tb;
   task automatic test_tiny_empty();
     load_case(CASE_TINY);
     load_case(CASE_EMPTY);
+    build_block_case();
     if (case_frame_cands[CASE_EMPTY][0] != 1 || !cand_mem[CASE_EMPTY * MAX_CANDS][30])
       fail("the empty case does not hold a single beat with the empty bit");
     power_on_reset();
@@ -1471,6 +1623,13 @@ module guillemot_rpe_tb;
     program_case(CASE_EMPTY, 1'b1);
     run_set(1'b1);
     run_frames(CASE_EMPTY, 0, 1, 100000);
+    frame_count_expect();
+
+    note("block frames: ties with upper neighbours, then a frame after a strong last cell");
+    stop_engine();
+    program_case(CASE_BLOCKS, 1'b1);
+    run_set(1'b1);
+    run_frames(CASE_BLOCKS, 0, BLOCK_FRAMES + 1, 100000);
     frame_count_expect();
     stop_engine();
     error_expect(4'h0, 4'hf);

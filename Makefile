@@ -1,0 +1,106 @@
+# Guillemot-RPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+ifeq ($(strip $(FLOW_HOME)),)
+  $(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+endif
+
+# ---------------------------------------------------------------------------
+# Flow (OpenROAD-flow-scripts)
+# ---------------------------------------------------------------------------
+
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/guillemot_rpe/base
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command
+# line. DFFHQx4 has no scan twin. Synthesis maps to RVT flops and gates
+# alone; the scan flops come in after the floorplan and may then be sized.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+
+.PHONY: synth floorplan place cts route finish flow gui-place clean-flow
+
+synth:
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+finish: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+flow: finish
+
+gui-place:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" gui_place
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# ---------------------------------------------------------------------------
+# Flow checks through global placement (CI)
+# ---------------------------------------------------------------------------
+
+PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
+
+.PHONY: flow-ci global-place check-placed signoff-early check-floorplan
+
+global-place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+check-placed:
+	@echo "flow-ci: checking constraints, macros and supplies on $(notdir $(PLACED_ODB))"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+		RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_ODB=$(PLACED_ODB) run
+
+signoff-early:
+	@echo "flow-ci: signoff --early on $(notdir $(PLACED_ODB))"
+	signoff run signoff/guillemot_rpe.toml -j 8 --early $(PLACED_ODB) --out build/signoff_early
+
+check-floorplan:
+	@echo "flow-ci: checking the floorplan and scan plan"
+	CHECK_ODB=$(PLACED_ODB) CHECK_FLOORPLAN_ODB=$(FLOORPLAN_ODB) CHECK_CONFIG=flow/config.mk \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan.log
+
+flow-ci: global-place
+	$(MAKE) --no-print-directory check-placed
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory check-floorplan
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+include tests.mk
+
+# ---------------------------------------------------------------------------
+# Trial synthesis of the MAC array alone, for its area against COLS
+# ---------------------------------------------------------------------------
+
+ARRAY_COLUMNS := 6 8 12
+
+.PHONY: array-sizes
+
+array-sizes:
+	for columns in $(ARRAY_COLUMNS); do \
+		mkdir -p $(FLOW_WORK)/logs/asap7/rpe_mac_array/cols$$columns; \
+		$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" DESIGN_NAME=rpe_mac_array DESIGN_NICKNAME=rpe_mac_array \
+			FLOW_VARIANT=cols$$columns VERILOG_TOP_PARAMS="COLS $$columns" do-yosys-canonicalize do-yosys; \
+	done
+	grep -H "Chip area" $(FLOW_WORK)/reports/asap7/rpe_mac_array/cols*/synth_stat.txt

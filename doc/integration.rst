@@ -1,0 +1,107 @@
+Guillemot-RPE integration notes
+===============================
+
+Guillemot-RPE is delivered as one flat hard block with its GDS, LEF abstract,
+Liberty views, netlist, SPEF and SDC. This note tells you how to connect it in
+the reader SoC. The ports and registers are defined in the interface document.
+
+Placement
+---------
+
+The block is a 5:1 strip meant to sit between the ISP on its north long edge
+and the memory fabric on its south long edge. The pin sides follow that:
+
+==============================  ===================================
+Pins                            Edge
+==============================  ===================================
+``pix_*``                       north, west half
+``clk``, ``rst_n``              north, middle
+``cand_*``                      south, east half
+``ring_*``                      east
+``scan_*``                      west
+==============================  ===================================
+
+The supply pins are the M9 straps of the block's power mesh. Connect them to
+the SoC's M9 and above. The block uses M1 to M7 for signals, so you may route
+over it only above M7, and only where its M8 and M9 straps leave room.
+
+Clocks
+------
+
+============  ==========  =========================================================
+Clock         Period      Notes
+============  ==========  =========================================================
+``clk``       1.0 ns      core clock; the tree starts at the north pin
+``ring_clk``  10 ns       asynchronous to ``clk``; local tree at the east end
+============  ==========  =========================================================
+
+The block must never be timed with the two clocks related. Every crossing is
+inside the block and is bounded by a 1.0 ns maximum delay there. In the scan
+shift mode both clocks run at 10 ns and ``scan_en`` is 1.
+
+The core logic relies on ``clk`` running at least twice as fast as
+``ring_clk``. The write guard of the configuration registers waits four
+``ring_clk`` cycles for the core's acknowledgement, which assumes that ratio.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized
+inside. Hold each low for at least 40 ns with both clocks running. Either may
+be asserted alone. The effect of each is given in the interface document.
+
+Timing budgets
+--------------
+
+The port budgets below are the specification's. The delays count from the
+mean clock arrival at the block's port registers, so the SoC must place its
+own registers against the same reference.
+
+=============  ====================  =====================================
+Ports          Outside delay         Load or driver
+=============  ====================  =====================================
+``pix_*``      350 ps                5 fF
+``cand_*``     500 ps                5 fF
+``ring_in_*``  4.5 ns                BUFx2_ASAP7_75t_R
+``ring_out_*`` 4.5 ns                10 fF
+=============  ====================  =====================================
+
+The block drives every output from a register and registers every data input
+behind its pin. ``pix_tready`` and ``cand_ready`` go through register slices,
+so no combinational path crosses the block.
+
+Ring node
+---------
+
+The block answers to ring node 0x10. It forwards every word with one
+``ring_clk`` cycle of delay and never inserts a word, so a ring of such nodes
+needs no backpressure. Read responses replace the request's placeholder word.
+
+Test
+----
+
+The block has eight scan chains, full scan, and explicit clock gates whose
+test enable is ``scan_en``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``ring_clk``. Scan flops invert their data through the chain, because the
+kit's scan flop has only an inverted output, so the test pattern generator must
+use the netlist that is delivered with the block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the current revision into
+``build/handoff/``:
+
+=====================  =================================================
+View                   File
+=====================  =================================================
+Layout                 ``guillemot_rpe.gds``
+Abstract               ``guillemot_rpe.lef``
+Timing                 ``guillemot_rpe_SS.lib``, ``guillemot_rpe_FF.lib``
+Netlist                ``guillemot_rpe.v``
+Parasitics             ``guillemot_rpe.spef``
+Constraints            ``func.sdc``, ``shift.sdc``
+=====================  =================================================
+
+The SRAMs inside have typical timing only, so the Liberty views of the block
+are estimates where macro paths bind.

@@ -1,0 +1,85 @@
+# Guillemot-RPE flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+# Design
+export DESIGN_NAME = guillemot_rpe
+export DESIGN_NICKNAME = guillemot_rpe
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+export NUM_CORES = 8
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FLOW_SDC_FILE := $(PROJECT_ROOT)/constraints/func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+
+# Let the flow time shift paths too; sign-off holds scan_en by case analysis
+export SCAN_ENABLE_FREE = 1
+
+# Macros
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+# RVT comes first, so flops and clock buffers are RVT; synthesis maps to RVT
+# alone and repair swaps LVT and SLVT in on failing paths.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_AREA = 0
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/blockages.tcl
+# The keep-out comes from the row cut below; the macro placer is not used
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export TNS_END_PERCENT = 100
+
+# Placement
+# The strip is 5:1 and the macros take half of it, so keep the density
+# modest and let the routability pass spread the channels.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1

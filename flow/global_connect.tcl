@@ -1,0 +1,4 @@
+# Supply connections
+
+# Connect the supply pins of the buffers that placement added
+global_connect

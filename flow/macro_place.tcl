@@ -1,0 +1,99 @@
+# Macro placement
+
+# Data flows west to east along the strip. Each row gives the wrapper
+# instance, the core edge that the macro sits on, its orientation and its
+# west end as a fraction of the core width (the plan's first cut, scaled).
+# Macros lying on their side (R90 family) have their pin edge north or
+# south. The pyramid buffers stand upright with their pin edges facing each
+# other across the pyramid logic.
+set macro_plan {
+  u_lb_half     north  MY    0.000
+  u_lb_quarter  north  R0    0.063
+  u_lb_grid0    north  R90   0.121
+  u_lb_grid1    north  R90   0.217
+  u_lb_grid2    south  R270  0.121
+  u_lb_grid3    south  R270  0.217
+  u_fmap0       north  R90   0.315
+  u_fmap1       south  R270  0.315
+  u_wbank0      north  R90   0.645
+  u_wbank1      south  R270  0.645
+  u_lb_heat     south  R270  0.870
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_right - $core_left}]
+
+# Find each macro by its wrapper's instance name
+proc find_macro {wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*${wrapper}.*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "macro placement: [llength $found] macros match $wrapper, expected one"
+  }
+  return [lindex $found 0]
+}
+
+# Place each macro flush with its edge
+foreach {wrapper edge orientation fraction} $macro_plan {
+  set inst [find_macro $wrapper]
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {$orientation in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  set x [expr {$core_left + $fraction * $core_width}]
+  if {$edge eq "north"} {
+    set y [expr {$core_top - $height}]
+  } else {
+    set y $core_bottom
+  }
+
+  # Upright macros go on track with place_macro. Its checks take the
+  # unrotated size, so macros on their side are placed directly, with x on
+  # the M5 pitch, over which their pins are reached.
+  if {$orientation in {R90 R270 MXR90 MYR90}} {
+    set pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+    set x_dbu [expr {int(round($x * $dbu / $pitch)) * $pitch}]
+    $inst setOrient $orientation
+    $inst setLocation $x_dbu [expr {int(round($y * $dbu))}]
+    $inst setPlacementStatus LOCKED
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
+
+  # Snapping to the tracks may push the macro past the core edge: move it
+  # back inward by whole M4 pitches, which keeps its pins on the tracks
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  set box [$inst getBBox]
+  set overshoot [expr {max([$box yMax] - [$core yMax], [$core yMin] - [$box yMin], 0)}]
+  if {$overshoot > 0} {
+    set shift [expr {int(ceil(double($overshoot) / $pitch)) * $pitch}]
+    lassign [$inst getOrigin] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setOrigin $origin_x [expr {$edge eq "north" ? $origin_y - $shift : $origin_y + $shift}]
+    $inst setPlacementStatus LOCKED
+  }
+  set box [$inst getBBox]
+  puts [format "macro: %-36s %-5s %-5s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] $edge \
+    [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Every macro is placed now. The flow's macro placer runs next and would
+# reject the 256x128 banks, which are taller than the core until they are
+# turned on their side, so it is stood down for this step.
+rename rtl_macro_placer flow_rtl_macro_placer
+proc rtl_macro_placer {args} {
+  puts "macro: all macros placed by script, macro placer skipped"
+}
