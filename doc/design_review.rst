@@ -111,7 +111,8 @@ Second reading
      - The sequencer does not start the head layer of a row that would
        insert while the previous list is being sent. The stall reaches
        ``pix_tready``.
-     - Bench run ``stall``.
+     - Bench run ``small`` (``cand_ready`` held low for 12,000 cycles
+       while the next frame runs).
    * - SR-3
      - medium
      - A weight word pushed just before a core reset was lost without a flag.
