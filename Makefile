@@ -51,6 +51,30 @@ gui-place:
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
+# Rerun one stage from the saved database of the stage before it, without
+# checking the earlier stages' dependencies
+.PHONY: redo-detail-place redo-cts redo-grt redo-detail-route redo-finish clock-report
+
+redo-detail-place:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+redo-cts:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
+
+redo-grt:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+redo-detail-route:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+redo-finish:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+
+# Insertion and port-register skew of the built tree at SS, TT and FF
+clock-report:
+	@mkdir -p build
+	CLOCK_ODB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee build/clock_report.log
+
 # ---------------------------------------------------------------------------
 # Flow checks through global placement (CI)
 # ---------------------------------------------------------------------------
@@ -88,6 +112,7 @@ flow-ci: global-place
 # ---------------------------------------------------------------------------
 
 include tests.mk
+include scripts/own_checks.mk
 
 # ---------------------------------------------------------------------------
 # Trial synthesis of the MAC array alone, for its area against COLS

@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/guillemot_rpe.toml
 
-.PHONY: model-check xprop function mutants ci
+.PHONY: model-check xprop function mutants ci placed-timing
 
 # regenerate the test vectors and compare with the committed ones
 model-check:
@@ -22,3 +22,9 @@ mutants:
 
 # everything that runs on each landing
 ci: model-check xprop mutants flow-ci
+
+# timing of the globally placed database at both corners
+placed-timing:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
+		RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+		CHECK_ODB=$(PLACED_ODB) run

@@ -40,7 +40,11 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-export ABC_AREA = 0
+# Map with ABC's classic delay mapper (the platform calls it the area
+# script). The default script left the accumulator add as a carry chain
+# 255 ps short at SS; this one gives the array 142 ps of slack before
+# placement, for 16 % more array area.
+export ABC_AREA = 1
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 0.52
