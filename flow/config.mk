@@ -77,6 +77,10 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
+# LVT buffers keep the insertion near the specification's 300 ps at SS;
+# RVT flops and gates stay as synthesized.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 

@@ -2,6 +2,9 @@
 include = "signoff/guillemot_rpe.limits.toml"
 design = "design.json"
 
+# About 50,000 cells and 11 macros, flat: give every tool three times its time-out
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/guillemot_rpe/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/guillemot_rpe/base/6_final.odb"

@@ -1,0 +1,121 @@
+# Clock insertion and port-register skew
+
+# Run from the project root on a database with a built tree:
+#   CLOCK_ODB=build/flow/results/asap7/guillemot_rpe/base/4_cts.odb \
+#     openroad -exit -no_init -no_splash scripts/clock_report.tcl
+# Clock wires are estimated on M5 from the placement, as in the flow.
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners {SS TT FF}
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+
+# Read every threshold voltage at each corner, one file for each family
+define_corners {*}$corners
+foreach corner $corners {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach flavor {RVT LVT SLVT} {
+      set files [lsort [glob -nocomplain $library_dir/asap7sc7p5t_${family}_${flavor}_${corner}_nldm_*.lib*]]
+      if {[llength $files] == 0} {
+        error "no $family $flavor library at $corner"
+      }
+      read_liberty -corner $corner [lindex $files end]
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $library_dir/$macro.lib
+  }
+}
+puts "clock report: [file tail $::env(CLOCK_ODB)]"
+read_db $::env(CLOCK_ODB)
+
+# Constraints of the functional mode, with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Arrival of a clock pin at each corner, in ps
+proc arrivals {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $times $clock] { expr {$seconds * 1e12} }]
+}
+
+proc clock_pin {inst} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Registers behind the data ports of each clock
+set port_registers [dict create clk {} ring_clk {}]
+foreach {clock patterns} {
+  clk {pix_tdata* pix_tvalid pix_tlast pix_tuser cand_ready pix_tready cand_data* cand_valid cand_last}
+  ring_clk {ring_in_* ring_out_*}
+} {
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      set cells [all_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [all_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+      if {![[$cell liberty_cell] is_leaf] || [get_property $cell is_sequential] ne "1"} continue
+      set pin [clock_pin $cell]
+      if {$pin ne ""} {
+        dict set port_registers $clock [get_full_name $pin] $pin
+      }
+    }
+  }
+}
+
+# Insertion at every register and skew at the port registers
+foreach clock {clk ring_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set clock_means($clock) $means
+  foreach corner $corners {
+    set values {}
+    dict for {pin times} $pins {
+      if {[dict exists $times $corner]} {
+        lappend values [expr {[dict get $times $corner] * 1e12}]
+      }
+    }
+    set mean [expr {[dict get $means $corner] * 1e12}]
+    set port_values {}
+    dict for {label pin} [dict get $port_registers $clock] {
+      set times [arrivals $pin $clock]
+      if {[dict exists $times $corner]} {
+        lappend port_values [dict get $times $corner]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$port_values]
+    set high [tcl::mathfunc::max {*}$port_values]
+    puts [format "%-8s %-2s insertion mean %6.1f min %6.1f max %6.1f ps over %5d registers;\
+port registers %4d, skew %5.1f ps, off the mean %5.1f ps" $clock $corner $mean \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values] \
+      [llength $port_values] [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
+  }
+}
+
+# SRAM clock pins against the register mean
+foreach inst [get_cells -hierarchical *u_macro] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {![sta::is_clock $pin]} continue
+    set times [arrivals $pin clk]
+    set line [format "%-40s" [get_full_name $pin]]
+    set means $clock_means(clk)
+    foreach corner $corners {
+      if {[dict exists $times $corner]} {
+        append line [format " %s %6.1f ps (%+5.1f)" $corner [dict get $times $corner] \
+          [expr {[dict get $times $corner] - [dict get $means $corner] * 1e12}]]
+      }
+    }
+    puts $line
+  }
+}
