@@ -72,6 +72,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_repair.tcl
 
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
@@ -85,8 +86,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/macro_pin_access.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Stop detailed routing after 20 passes; the router converges well before
+# that on a clean global route, and a run that hasn't is looked at instead
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Reports
