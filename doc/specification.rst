@@ -270,8 +270,24 @@ Weight FIFO, ring side (from ``rpe_registers``): ``weight_push``,
 Floorplan
 ---------
 
-The die is a 5:1 rectangle sized from the first synthesis at 52 % starting
-utilization. Data flow runs west to east along the strip: the pyramid under the
+The die is a 5:1 rectangle sized from the synthesized area at 52 % starting
+utilization. The floorplan script counts every flop at the size of its scan
+twin, because scan flops replace the flops right after the floorplan:
+
+======================================  ==================
+Item                                    Value
+======================================  ==================
+Standard cells, flops as scan flops     6,973.3 um2
+Macros                                  5,945.6 um2
+Core for 52 %                           24,844 um2
+Core, 5:1 on the row and track grid     353.70 x 70.74 um
+Die, with 2.7 um and 0.54 um margins    359.10 x 71.82 um
+======================================  ==================
+
+These are the figures of the run after the switch to ABC's delay mapper (run
+04 in ``runs/``). The core height of 70.74 um leaves 70.74 - 2 x 16.72 =
+37.3 um between two banks lying on their side on opposite edges, for the
+array and the weight bus. Data flow runs west to east along the strip: the pyramid under the
 ``pix_`` pins at the west end of the north edge, the grid buffers, the feature
 banks, the array between the weight banks, and the heatmap, suppression,
 candidate registers and ring logic at the east end. The ``cand_`` pins are on
@@ -293,16 +309,21 @@ Output         280 to 332         heatmap, suppression, candidate registers,    
                                   ring node and crossings
 =============  =================  ============================================  ==================================
 
-The 256 x 128 banks are 84 um tall, so they lie on their side. Every macro
-keeps a halo of at least 2 um, a channel of at least 10 um where two pin edges
+The 256 x 128 banks are 84 um tall, so they lie on their side, as do the
+256 x 64 banks and the grid and heatmap buffers. The two pyramid buffers stand
+upright at the west end with their pin edges facing each other across a 14 um
+channel, because two 128 x 64 regfiles on their side (33.6 um each) do not fit
+the 40 um pyramid region with their halos. Every macro keeps a halo of at least 2 um, a channel of at least 10 um where two pin edges
 face each other, and a soft blockage a few um deep in front of its pin edge.
 The array region is kept below 70 % density.
 
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9
-straps are the block's supply pins. M7 carries no power, so all seven signal
+The grid has M1 and M2 rails, M5 and M6 straps, and M9 straps that are the
+block's supply pins, joined to M6 by stacked vias. The plan had an M8 and M9
+mesh, but the power grid generator cannot join M8 to M6 without straps on M7
+(PDN-0179), and M7 carries no power, so all seven signal
 layers keep their capacity over the macros. Static IR drop stays within 2 % on
 each rail, with 4, 3, 2.5 and 1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and
 64 x 64 macros on top of the logic's own power.

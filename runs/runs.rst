@@ -1,0 +1,19 @@
+Runs
+====
+
+One line for each run that decided something. Timing is the functional mode
+with ``scan_en`` held at 0: setup at SS with maximum RC, hold at FF with
+minimum RC, 5 % OCV. Before the clock tree the clocks are ideal and the
+parasitics are estimated from placement. Area is the design area that the
+flow reports (standard cells and macros).
+
+=====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
+Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
+                                                           (ps)
+=====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
+01     e168edf  synthesis              n/a       n/a       n/a       n/a       n/a    12,431      ``01_synthesis.rst``
+02     5e35b0f  RTL simulation         n/a       n/a       n/a       n/a       n/a    n/a         ``02_function.rst``
+03     e168edf  detailed placement     -94.6     -34.6     -5.4      n/a       n/a    13,327      ``03_placement.rst``
+04     27a4bc7  detailed placement     -55.2     -2.4      -4.8      n/a       n/a    13,031      ``04_delay_mapping.rst``
+05     9a8a39f  detailed placement     -0.6      -0.0006   -5.0      n/a       n/a    13,031      ``05_placed_repair.rst``
+=====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
