@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/guillemot_rpe.toml
 
-.PHONY: model-check xprop function mutants ci placed-timing
+.PHONY: model-check xprop function mutants ci placed-timing signoff
 
 # regenerate the test vectors and compare with the committed ones
 model-check:
@@ -28,3 +28,10 @@ placed-timing:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" \
 		RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 		CHECK_ODB=$(PLACED_ODB) run
+
+# the whole sign-off: rebuild to GDS, run the command, then the own checks
+signoff: finish
+	@echo "signoff: running every check on the final layout"
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full; status=$$?; \
+		$(MAKE) --no-print-directory xprop scan-shift vt-share || status=1; \
+		exit $$status

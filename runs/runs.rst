@@ -5,7 +5,10 @@ One line for each run that decided something. Timing is the functional mode
 with ``scan_en`` held at 0: setup at SS with maximum RC, hold at FF with
 minimum RC, 5 % OCV. Before the clock tree the clocks are ideal and the
 parasitics are estimated from placement. Area is the design area that the
-flow reports (standard cells and macros).
+flow reports (standard cells and macros). Runs marked *trial* ran on a
+working copy that the repository cannot rebuild (see their records). DRC
+is the router's violation count where the router stopped, or the sign-off
+deck's markers.
 
 =====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
 Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
@@ -16,4 +19,9 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 03     e168edf  detailed placement     -94.6     -34.6     -5.4      n/a       n/a    13,327      ``03_placement.rst``
 04     27a4bc7  detailed placement     -55.2     -2.4      -4.8      n/a       n/a    13,031      ``04_delay_mapping.rst``
 05     9a8a39f  detailed placement     -0.6      -0.0006   -5.0      n/a       n/a    13,031      ``05_placed_repair.rst``
+06     trial    clock tree             +1.8      0         +9.9      n/a       n/a    13,975      ``06_trial_clock_tree.rst``
+07     trial    global route           +4.7      0         > 15      0         n/a    14,012      ``07_trial_global_route.rst``
+08     trial    detailed route failed  est. +6   0         est. +10  0         4,901  14,012      ``08_trial_detail_route.rst``
+09     trial    sign-off, no wires     n/a       n/a       n/a       n/a       136    n/a         ``09_trial_signoff.rst``
+10     7532c1f  detailed route failed  +0.01     0         > 15      0         5,017  n/a         ``10_route.rst``
 =====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================

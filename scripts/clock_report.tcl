@@ -44,13 +44,40 @@ proc arrivals {pin clock} {
   return [dict map {corner seconds} [dict get $times $clock] { expr {$seconds * 1e12} }]
 }
 
-proc clock_pin {inst} {
-  foreach pin [get_pins -of_objects $inst] {
-    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
-      return $pin
+# Follow a port's net through logic to the registers behind it
+proc port_registers {port} {
+  set found {}
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [$bterm getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$input != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          if {![string match ICG* [$master getName]]} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
     }
+    set pending $next
   }
-  return ""
+  return [dict keys $found]
 }
 
 # Registers behind the data ports of each clock
@@ -60,16 +87,10 @@ foreach {clock patterns} {
   ring_clk {ring_in_* ring_out_*}
 } {
   foreach port [get_ports $patterns] {
-    if {[get_property $port direction] eq "input"} {
-      set cells [all_fanout -from $port -endpoints_only -only_cells -flat]
-    } else {
-      set cells [all_fanin -to $port -startpoints_only -only_cells -flat]
-    }
-    foreach cell $cells {
-      if {![[$cell liberty_cell] is_leaf] || [get_property $cell is_sequential] ne "1"} continue
-      set pin [clock_pin $cell]
-      if {$pin ne ""} {
-        dict set port_registers $clock [get_full_name $pin] $pin
+    foreach name [port_registers [get_full_name $port]] {
+      set pin [sta::find_pin "$name/CLK"]
+      if {$pin ne "NULL" && $pin ne ""} {
+        dict set port_registers $clock "$name/CLK" $pin
       }
     }
   }

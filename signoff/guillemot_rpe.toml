@@ -58,12 +58,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "during shift every flop takes its scan input, so the reset synchronizers only pass the chain"
-
 # Resets passed between the domains
 [[crossing]]
 scheme = "synchroniser"
@@ -93,14 +87,14 @@ reason = "stream error event as a toggle register, sampled by a two-flop synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_nms.frame_count_gray"]
-reason = "frame count in Gray code, one bit changes per frame, each bit through a two-flop synchronizer"
+from = ["u_nms.frame_count_gray", "u_nms.frame_count[15]"]
+reason = "frame count in Gray code, one bit changes per frame, each bit through a two-flop synchronizer; the Gray code's top bit equals the count's, and synthesis keeps only frame_count[15]"
 
 # Weight FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_weight_fifo.write_gray", "u_weight_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, each bit through a two-flop synchronizer in the other domain"
+from = ["u_weight_fifo.write_gray", "u_weight_fifo.read_gray", "u_weight_fifo.read_bin[2]"]
+reason = "FIFO pointers in Gray code, each bit through a two-flop synchronizer in the other domain; the read pointer's Gray top bit equals its binary one, and synthesis keeps only read_bin[2]"
 
 [[crossing]]
 scheme = "qualified"

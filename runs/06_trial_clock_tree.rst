@@ -1,5 +1,11 @@
-04: detailed placement and the clock tree
+06: detailed placement and the clock tree
 =========================================
+
+This run was a trial on a working copy: its netlist was synthesized before
+the last edits of the compute core were committed (commit 5a431ae) and with
+ABC's default script (before commit 27a4bc7), so it cannot be rebuilt from
+the repository. It is kept for the failures it found. Run 10 repeats the
+clock tree and global route on committed inputs.
 
 Detailed placement (``make redo-detail-place``) legalized the globally placed
 database with 9 repair buffers and no placement fault. The tree step
