@@ -89,8 +89,9 @@ use the netlist that is delivered with the block.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the current revision into
-``build/handoff/``:
+The block will be delivered with the views below. They are not built yet,
+because detailed routing does not complete (see the README), and the
+Makefile has no target for them so far.
 
 =====================  =================================================
 View                   File
