@@ -247,15 +247,24 @@ grid row only while it holds a credit. It has four credits after reset and
 gains one for each ``grid_row_release`` pulse of the sequencer.
 
 Weight FIFO to array (core side): ``weight_valid``, ``weight_addr[7:0]``,
-``weight_data[127:0]``, ``weight_pop``. The sequencer pops a word and writes
-it into the banks in the same cycle, only while no frame is in progress.
+``weight_data[127:0]``, ``weight_pop``. The array pops a word and writes it
+into the banks in the same cycle, at most every second cycle, and only while
+the sequencer's ``weight_load_enable`` shows that no frame is in progress.
 
 Requantizer to heatmap: ``head_valid``, ``head_x[6:0]``, ``head_y[6:0]``,
 ``head_data[63:0]`` (output c in byte c), ``head_row_last``,
 ``head_frame_last``. Cells come in raster order, one per cycle at most.
 
-Heatmap to suppression: the same fields with ``heat_entry[15:0]`` in place of
-``head_data``.
+Heatmap to suppression: ``heat_valid``, ``heat_x``, ``heat_y``,
+``heat_entry[15:0]``, ``heat_row_last`` and ``heat_frame_last``.
+
+Sequencer to window, array and requantizer: a feed of one position a cycle
+(``feed_*``: position, first and last pass, segment, tap offset, grid buffer,
+bank and input group) and the set's layer fields (``set_*``: shift, ReLU,
+head, write bank, output group, row). The window turns the feed into
+``window_*`` operands, and the array gives ``result_*`` sums with the layer's
+shift and ReLU to the requantizer, which writes ``fmap_wr_*`` to the window's
+banks or ``head_*`` to the heatmap.
 
 Suppression to sequencer: ``nms_row0_ready`` (the previous frame's last row
 has been evaluated) and ``nms_row_ready`` (that, and no list is being sent).
