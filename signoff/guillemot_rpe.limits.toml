@@ -85,3 +85,10 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 87.5
+
+# Outline fixed at RTL freeze: 5:1 at 52 % starting utilization gives a die of
+# 359.10 x 71.82 um
+[[goal]]
+figure = "die_area_um2"
+min = 25790.0
+max = 25791.0
