@@ -2016,6 +2016,70 @@ module guillemot_rpe_tb;
     error_expect(4'h0, 4'hf);
   endtask
 
+  // Read one register back to back across a 40 ns core reset. The reset falls
+  // at a fixed offset from a marked ring word, so two calls with one offset see
+  // the same alignment of both clocks.
+  localparam int READS_AROUND = 10;
+
+  task automatic reads_around_core_reset(input logic [11:0] addr, input int offset_ns, input int marker,
+                                         output logic [31:0] values [READS_AROUND]);
+    int slots [READS_AROUND];
+    realtime fall;
+    ring_flush();
+    ring_push(1'b1, header(8'h22, OP_WRITE, 12'h000), 0, EXP_AUTO, marker);
+    for (int i = 0; i < READS_AROUND; i++)
+      slots[i] = read_push(addr);
+    while (marker_seen != marker)
+      @(negedge ring_clk);
+    fall = safe_time(marker_time + 20.0 + real'(offset_ns));
+    wait_until(fall);
+    rst_n = 1'b0;
+    wait_until(safe_time(fall + 40.0));
+    rst_n = 1'b1;
+    for (int i = 0; i < READS_AROUND; i++)
+      read_wait(slots[i], values[i]);
+    wait_core_reset_seen(1'b0);
+  endtask
+
+  // FRAME_COUNT must read 0 in every ring cycle in which STATUS.core_reset reads 1
+  task automatic frame_count_across_core_reset();
+    logic [31:0] count [READS_AROUND];
+    logic [31:0] status [READS_AROUND];
+    logic [31:0] count_before;
+    bit cleared;
+
+    note("FRAME_COUNT and STATUS read back to back across a core reset, swept over 20 ns");
+    build_block_case();
+    stop_engine();
+    program_case(CASE_BLOCKS, 1'b1);
+    run_set(1'b1);
+    for (int offset = 0; offset < 20; offset++) begin
+      // Two frames after a reset leave Gray code 0011, so two bits fall at the next one
+      run_frames(CASE_BLOCKS, 0, 2, 100000);
+      frame_count_expect();
+      count_before = 32'(bench_frame_count);
+      reads_around_core_reset(ADDR_FRAME_COUNT, offset, 200 + 2 * offset, count);
+      reads_around_core_reset(ADDR_STATUS, offset, 201 + 2 * offset, status);
+      cleared = 1'b0;
+      for (int i = 0; i < READS_AROUND; i++) begin
+        if (status[i][2] && count[i] != 32'h0)
+          fail($sformatf("FRAME_COUNT read %0d in read %0d of a core reset %0d ns into the sweep, where STATUS.core_reset reads 1",
+                         count[i], i, offset));
+        else if (count[i] != 32'h0 && count[i] != count_before)
+          fail($sformatf("FRAME_COUNT read %0d in read %0d of a core reset %0d ns into the sweep, neither %0d nor 0",
+                         count[i], i, offset, count_before));
+        else if (cleared && count[i] != 32'h0)
+          fail($sformatf("FRAME_COUNT read %0d in read %0d of a core reset after it had read 0", count[i], i));
+        cleared |= (count[i] == 32'h0);
+      end
+      if (!cleared)
+        fail($sformatf("FRAME_COUNT never read 0 around a core reset %0d ns into the sweep", offset));
+    end
+    frame_count_expect();
+    stop_engine();
+    error_expect(4'h0, 4'hf);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] threshold;
@@ -2118,6 +2182,8 @@ module guillemot_rpe_tb;
     frame_count_expect();
     stop_engine();
     error_expect(4'h0, 4'hf);
+
+    frame_count_across_core_reset();
   endtask
 
   task automatic test_ring_reset();
@@ -2316,6 +2382,62 @@ module guillemot_rpe_tb;
     wait_stopped();
   endtask
 
+  // Weight words accepted since the last core reset, which is the FIFO's write pointer
+  int fifo_pointer = 0;
+
+  // Push one weight word and count it into the FIFO pointer
+  task automatic weight_word_accepted(input int addr, input logic [127:0] word, input int marker);
+    weight_push(addr, word, EXP_ACCEPT, marker);
+    fifo_pointer = (fifo_pointer + 1) % 8;
+  endtask
+
+  // A core reset that starts 20 to 56 ns after the header of a weight word at
+  // FIFO position `position`, the span in which the word is pushed, popped and
+  // seen written. Either ERROR.weight is set, or the word is in the store and
+  // the next frame's candidates are right.
+  task automatic core_reset_at_fifo_position(input int position, input int step, input int last,
+                                             input logic [127:0] poison);
+    int fill;
+    int marker;
+    logic [31:0] value;
+    realtime offset;
+
+    offset = 20.0 + 6.0 * step + 0.1 * rnd_range(0, 59);
+    note($sformatf("core reset %0.1f ns after the header of a weight word at FIFO position %0d", offset, position));
+    fill = (position + 15 - fifo_pointer) % 8;
+    for (int w = 0; w < fill; w++)
+      weight_word_accepted(w, weight_mem[CASE_TINY * MAX_WEIGHTS + w], 0);
+    weight_word_accepted(last, poison, 0);
+    ring_flush();
+    marker = 300 + 8 * position + step;
+    hint_core_reset = 2;
+    weight_push(last, weight_mem[CASE_TINY * MAX_WEIGHTS + last], EXP_AUTO, marker);
+    while (marker_seen != marker)
+      @(negedge ring_clk);
+    wait_until(safe_time(marker_time + offset));
+    reset_pulse(RESET_CORE, 40.0);
+    ring_flush();
+    wait_core_reset_seen(1'b0);
+    hint_core_reset = 0;
+    fifo_pointer = 0;
+
+    // Judge the word by the flag, or else by the frame that uses it
+    reg_read(ADDR_ERROR, value);
+    error_state[ERR_WEIGHT] = int'(value[1]);
+    error_clear();
+    if (value[1]) begin
+      weight_word_accepted(last, weight_mem[CASE_TINY * MAX_WEIGHTS + last], 0);
+      ring_flush();
+    end else begin
+      note("ERROR.weight clear, so the word must be in the store");
+      run_set(1'b1);
+      run_frames(CASE_TINY, rnd_range(0, case_frames[CASE_TINY] - 1), 1, 100000);
+      run_set(1'b0);
+      wait_stopped();
+    end
+    error_expect(4'h0, 4'hf);
+  endtask
+
   task automatic test_min_reset();
     int kinds [3];
     int kind;
@@ -2377,6 +2499,19 @@ module guillemot_rpe_tb;
         reset_pulse(kind, 40.0);
         recover(kind, 1'b1, (k == 0) ? 1 : 2, 1'b0);
       end
+    end
+
+    // Sweep a core reset over a weight word at every position of the FIFO,
+    // including the one whose write pointer wraps to the read pointer's reset value
+    if ((sweep_kinds & 1) != 0) begin
+      reset_pulse(RESET_CORE, 40.0);
+      ring_flush();
+      wait_core_reset_seen(1'b0);
+      fifo_pointer = 0;
+      error_clear();
+      for (int position = 0; position < 8; position++)
+        for (int step = 0; step < 6; step++)
+          core_reset_at_fifo_position(position, step, last, poison);
     end
   endtask
 
