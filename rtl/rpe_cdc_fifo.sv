@@ -33,6 +33,8 @@ module rpe_cdc_fifo (
   logic [2:0] write_gray_next;
 
   logic       read_rst;
+  logic       core_rst_last;
+  logic       read_clear;
   logic [2:0] read_bin;
   logic [2:0] read_gray;
   logic [2:0] write_gray_core;
@@ -86,21 +88,37 @@ module rpe_cdc_fifo (
       entries[write_bin[1:0]] <= {weight_push_addr, weight_push_data};
   end
 
+  // Clear the read pointer on abort, or in the first cycle after a core
+  // reset. Cleared as the reset starts, its multi-bit step could reach the
+  // ring side before the reset does and pass for reads, which hides the lost
+  // words. At the end of the reset the ring side still holds its pointer
+  // synchronizer in reset.
+  always_ff @(posedge clk) begin
+    core_rst_last <= core_rst;
+  end
+
+  assign read_clear = abort || (core_rst_last && !core_rst);
+
   // Advance the read pointer
   assign read_enable = weight_pop && weight_valid;
   assign read_bin_next = read_bin + {2'd0, read_enable};
   assign read_gray_next = read_bin_next ^ (read_bin_next >> 1);
 
   always_ff @(posedge clk) begin
-    if (read_rst) begin
+    if (read_clear) begin
       read_bin <= 3'd0;
       read_gray <= 3'd0;
-      weight_valid <= 1'b0;
     end else begin
       read_bin <= read_bin_next;
       read_gray <= read_gray_next;
-      weight_valid <= read_gray_next != write_gray_core;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_rst || read_clear)
+      weight_valid <= 1'b0;
+    else
+      weight_valid <= read_gray_next != write_gray_core;
   end
 
   // Read the oldest word straight from the ring_clk entries. An entry is

@@ -553,19 +553,30 @@ module rpe_nms (
 
   // count completed frames
   logic [15:0] frame_count_plus;
+  logic        core_rst_last;
   assign frame_count_plus = frame_count + 16'd1;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst)
+      list_done <= 1'b0;
+    else
+      list_done <= list_complete;
+  end
+
+  // Clear the count in the first cycle after a core reset, not as the reset
+  // starts. The Gray copy then jumps to zero while the ring side still sees
+  // the reset and reads the count as zero, so no torn or stale value shows.
+  always_ff @(posedge clk) begin
+    core_rst_last <= core_rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_last && !core_rst) begin
       frame_count <= 16'd0;
       frame_count_gray <= 16'd0;
-      list_done <= 1'b0;
-    end else begin
-      list_done <= list_complete;
-      if (list_complete) begin
-        frame_count <= frame_count_plus;
-        frame_count_gray <= frame_count_plus ^ {1'b0, frame_count_plus[15:1]};
-      end
+    end else if (list_complete) begin
+      frame_count <= frame_count_plus;
+      frame_count_gray <= frame_count_plus ^ {1'b0, frame_count_plus[15:1]};
     end
   end
 

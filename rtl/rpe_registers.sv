@@ -69,6 +69,8 @@ module rpe_registers (
   logic [3:0]   error_set;
   logic [3:0]   error_clear;
   logic [15:0]  frame_count;
+  logic         core_rst_ring_last;
+  logic         frame_count_hidden;
   logic [8:0]   weight_sets_next;
   logic [2:0]   head_groups;
 
@@ -180,6 +182,16 @@ module rpe_registers (
     end
   end
 
+  // Read the frame count as zero during a core reset and for one ring cycle
+  // after it. The core clears the count in the first cycle after its reset,
+  // which changes many bits of the Gray bus at once, so the synchronizer
+  // output can be torn or stale until then.
+  always_ff @(posedge ring_clk) begin
+    core_rst_ring_last <= core_rst_ring;
+  end
+
+  assign frame_count_hidden = core_rst_ring || core_rst_ring_last;
+
   // Convert the frame count from Gray code
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++)
@@ -205,7 +217,8 @@ module rpe_registers (
       ADDR_ERROR:
         reg_read_data[3:0] = error_bits;
       ADDR_FRAME_COUNT:
-        reg_read_data[15:0] = frame_count;
+        if (!frame_count_hidden)
+          reg_read_data[15:0] = frame_count;
       ADDR_FRAME_SHAPE: begin
         reg_read_data[2:0] = cfg_width_units;
         reg_read_data[13:8] = cfg_height_units;
