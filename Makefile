@@ -25,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place cts route finish flow gui-place clean-flow
 
-synth: macro-abstracts
+synth: macro-abstracts macro-views
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 # Run-time abstracts of the fakerams that lie on their side
@@ -37,7 +37,17 @@ TURNED_MACROS := fakeram_256x128 fakeram_256x64
 macro-abstracts:
 	tclsh flow/macro_abstracts.tcl $(FLOW_HOME)/platforms/asap7/lef $(MACRO_LEF_DIR) $(TURNED_MACROS)
 
-floorplan: synth macro-abstracts
+# Run-time Liberty views of the macros without their power groups, which
+# sign-off reads in place of the platform's
+MACRO_LIB_DIR := $(CURDIR)/build/macro_lib
+MACRO_VIEWS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+
+.PHONY: macro-views
+
+macro-views:
+	tclsh flow/macro_views.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM $(MACRO_LIB_DIR) $(MACRO_VIEWS)
+
+floorplan: synth macro-abstracts macro-views
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
 
 place: floorplan
@@ -131,10 +141,25 @@ check-floorplan:
 	CHECK_ODB=$(PLACED_ODB) CHECK_FLOORPLAN_ODB=$(FLOORPLAN_ODB) CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan.log
 
+# Compare sign-off's feed points with the M9 straps of the floorplan
+POWER_SOURCES_CONFIG ?= $(SIGNOFF_CONFIG)
+
+.PHONY: power-sources
+
+power-sources:
+	@mkdir -p build
+	SOURCES_ODB=$(FLOORPLAN_ODB) openroad -exit -no_init -no_splash scripts/power_sources.tcl 2>&1 \
+		| sed -n '/^# Supply feed points/,/^VSS = /p' > build/power_sources.toml
+	@test -s build/power_sources.toml || { echo "power-sources: FAIL, no feed points written"; exit 1; }
+	sed -n '/^# Supply feed points/,/^VSS = /p' $(POWER_SOURCES_CONFIG) | diff -q - build/power_sources.toml \
+		|| { echo "power-sources: FAIL, [power.sources] in $(POWER_SOURCES_CONFIG) differs from build/power_sources.toml"; exit 1; }
+	@echo "power-sources: PASS, [power.sources] matches the M9 straps of $(notdir $(FLOORPLAN_ODB))"
+
 flow-ci: global-place
 	$(MAKE) --no-print-directory check-placed
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory power-sources
 
 # ---------------------------------------------------------------------------
 # Verification

@@ -78,7 +78,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_repair.tcl
 
-export HOLD_SLACK_MARGIN = 15
+# Sign-off read hold 14 ps worse than the flow on the first routed layout
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree

@@ -2,22 +2,23 @@
 
 # Data flows west to east along the strip. Each row gives the wrapper
 # instance, the core edge that the macro sits on, its orientation and its
-# west end as a fraction of the core width (the plan's first cut, scaled).
-# Macros lying on their side (R90 family) have their pin edge north or
-# south. The pyramid buffers stand upright with their pin edges facing each
-# other across the pyramid logic.
+# west end as a fraction of the core width. The fakerams lie on their side
+# with their pin edges north or south. The regfiles stand upright: the
+# pyramid buffers and the two grid-buffer columns face each other across
+# the logic that reads them, and the heat buffer faces the suppression
+# logic east of it.
 set macro_plan {
   u_lb_half     north  MY    0.000
   u_lb_quarter  north  R0    0.063
-  u_lb_grid0    north  R90   0.121
-  u_lb_grid1    north  R90   0.217
-  u_lb_grid2    south  R270  0.121
-  u_lb_grid3    south  R270  0.217
+  u_lb_grid0    north  MY    0.1168
+  u_lb_grid2    south  MY    0.1168
+  u_lb_grid1    north  R0    0.2299
+  u_lb_grid3    south  R0    0.2299
   u_fmap0       north  R90   0.315
   u_fmap1       south  R270  0.315
   u_wbank0      north  R90   0.645
   u_wbank1      south  R270  0.645
-  u_lb_heat     south  R270  0.870
+  u_lb_heat     south  MY    0.7897
 }
 
 set block [ord::get_db_block]

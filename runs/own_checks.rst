@@ -36,6 +36,43 @@ A copy of the placed database with ``u_fmap0`` turned from R90 to R270::
    FAIL keep-out: soft blockage in front of 10 of 11 pin edges
    check: 2 checks failed            (exit status 1)
 
+The routed database of run 11 with one 10 um signal wire segment added on
+M8 by ``scripts/floorplan_faults.tcl`` (``FAULT=m8_wire``)::
+
+     fault_m8_wire on M8
+   FAIL routing: 1 signal nets wired above M7 (plan none)
+   check: 6 checks failed            (exit status 1)
+
+The other five failures were the 64x64 regfiles, which lie on their side in
+run 11 and so fail the rule that they stand upright.
+
+The floorplan database of run 11 with 148 full-height M7 straps of 0.544 um,
+one every 2.4 um (``FAULT=m7_straps``), and the limit given as 20 %
+(``CHECK_M7_POWER_LIMIT=20``)::
+
+   FAIL floorplan: supply straps take 22.8 % of M7 over the core (148 shapes, 5695.4 um2, limit 20.0 %)
+
+With the default limit of 30 % the same line passed.
+
+``flow/macro_views.tcl``
+------------------------
+
+Its own output given as its input, with no power group left to remove::
+
+   tclsh flow/macro_views.tcl build/macro_lib build/macro_lib_again fakeram_256x128
+   macro views: fakeram_256x128: FAIL, no internal_power, leakage_power or cell_leakage_power found in build/macro_lib/fakeram_256x128.lib
+   exit status 1
+
+The first 300 lines of the platform's ``fakeregfile_64x64`` view, a copy cut
+inside a power group (446 lines), and a copy with one closing brace added at
+the end of line 90::
+
+   macro views: fakeregfile_64x64: FAIL, braces do not balance, 3 left open at the end of the file
+   macro views: fakeregfile_64x64: FAIL, the power group opened at line 446 never closes
+   macro views: fakeregfile_64x64: FAIL, line 520: closing brace without an opening one
+
+Each exited with status 1 and wrote no copy.
+
 ``scripts/scan_shift/run.sh``
 -----------------------------
 
@@ -83,6 +120,4 @@ on the global placement of run 04::
    FAIL check_setup finds no unconstrained endpoint, unclocked register or missing port delay
    check: 2 checks failed
 
-Not yet shown to fail: the clock-mixing test inside the scan shift check,
-and the floorplan check's count of signal wires above M7, which first ran on
-a routed layout in run 11 (0 shapes).
+Not yet shown to fail: the clock-mixing test inside the scan shift check.

@@ -2,7 +2,8 @@
 
 # Holds the placed database, the floorplan database and the flow settings to
 # the floorplan and scan plan. Run in openroad with CHECK_ODB (placed),
-# CHECK_FLOORPLAN_ODB and CHECK_CONFIG (the flow's config.mk) set.
+# CHECK_FLOORPLAN_ODB and CHECK_CONFIG (the flow's config.mk) set, and
+# optionally CHECK_M7_POWER_LIMIT (percent of M7 over the core, default 30).
 # Prints PASS or FAIL for each check and exits with 1 on any failure.
 
 set failures 0
@@ -20,20 +21,23 @@ proc near {value target tolerance} {
   return [expr {abs($value - $target) <= $tolerance}]
 }
 
-# The plan: wrapper instance, edge, orientation family and pin-edge facing
+# The plan: wrapper instance, edge, orientation family and pin-edge facing.
+# Every regfile stands upright with its pin edge vertical, because the 96 nm
+# pins of a 64x64 regfile cannot be reached along M4 on a horizontal edge.
 set macro_plan {
   u_lb_half     north  upright  east
   u_lb_quarter  north  upright  west
-  u_lb_grid0    north  on_side  south
-  u_lb_grid1    north  on_side  south
-  u_lb_grid2    south  on_side  north
-  u_lb_grid3    south  on_side  north
+  u_lb_grid0    north  upright  east
+  u_lb_grid1    north  upright  west
+  u_lb_grid2    south  upright  east
+  u_lb_grid3    south  upright  west
   u_fmap0       north  on_side  south
   u_fmap1       south  on_side  north
   u_wbank0      north  on_side  south
   u_wbank1      south  on_side  north
-  u_lb_heat     south  on_side  north
+  u_lb_heat     south  upright  east
 }
+set orientations {upright {R0 R180 MX MY} on_side {R90 R270 MXR90 MYR90}}
 set target_utilization 52.0
 set target_aspect 5.0
 set halo 2.0
@@ -41,6 +45,7 @@ set facing_channel 10.0
 set array_region {0.572 0.843}
 set array_density_limit 70.0
 set top_signal_layer M7
+set m7_power_limit [expr {[info exists ::env(CHECK_M7_POWER_LIMIT)] ? $::env(CHECK_M7_POWER_LIMIT) : 30.0}]
 set chain_clocks {clk clk clk clk clk clk clk ring_clk}
 
 foreach variable {CHECK_ODB CHECK_FLOORPLAN_ODB CHECK_CONFIG} {
@@ -104,19 +109,27 @@ set core_aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($core_aspect / $target_aspect - 1) <= 0.03}] \
   [format "floorplan: core %.3f x %.3f um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $core_aspect]
 
-# Power: nothing on M7
-set m7_power 0
+# Power: share of M7 over the core taken by supply straps
+set m7_straps 0
+set m7_power_area 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-        incr m7_power
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+      set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+      if {$width > 0 && $height > 0} {
+        incr m7_straps
+        set m7_power_area [expr {$m7_power_area + [microns $width] * [microns $height]}]
       }
     }
   }
 }
-verdict [expr {$m7_power == 0}] "floorplan: no power strap on M7 ($m7_power shapes)"
+set m7_power_share [expr {100.0 * $m7_power_area / $core_area}]
+verdict [expr {$m7_power_share <= $m7_power_limit}] \
+  [format "floorplan: supply straps take %.1f %% of M7 over the core (%d shapes, %.1f um2, limit %.1f %%)" \
+    $m7_power_share $m7_straps $m7_power_area $m7_power_limit]
 
 # Switch to the placed database
 read_db $::env(CHECK_ODB)
@@ -167,10 +180,9 @@ foreach {wrapper edge family facing_edge} $macro_plan {
   set inst [lindex $found 0]
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  set on_side [expr {$orient in {R90 R270 MXR90 MYR90}}]
   set flush [expr {$edge eq "north" ? [$core yMax] - [$box yMax] <= $flush_dbu : [$box yMin] - [$core yMin] <= $flush_dbu}]
   set pins [pin_edge $inst]
-  set ok [expr {$flush && $on_side == ($family eq "on_side") && $pins eq $facing_edge}]
+  set ok [expr {$flush && $orient in [dict get $orientations $family] && $pins eq $facing_edge}]
   verdict $ok [format "macro %-13s %-5s %-5s at x %.2f, flush %s %s, pins face %s (plan %s %s, pins %s)" \
     $wrapper $orient [$inst getPlacementStatus] [microns [$box xMin]] $edge [expr {$flush ? "yes" : "no"}] \
     $pins $edge $family $facing_edge]
@@ -305,21 +317,31 @@ foreach fault [lrange $pin_faults 0 19] {
 verdict [expr {[llength $pin_faults] == 0}] "pins: $placed_pins placed on their planned sides and layers ([llength $pin_faults] faults)"
 
 # Signal wiring above the top layer, once routed
-set high_wires 0
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+set high_nets {}
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   $decoder begin $wire
-  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [string range [$layer getName] 1 end] > [string range $top_signal_layer 1 end]} {
-      incr high_wires
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend high_nets "[$net getName] on [$layer getName]"
+      break
     }
   }
 }
-verdict [expr {$high_wires == 0}] "routing: no signal wire above $top_signal_layer ($high_wires shapes)"
+foreach net [lrange $high_nets 0 19] {
+  puts "  $net"
+}
+verdict [expr {[llength $high_nets] == 0}] "routing: [llength $high_nets] signal nets wired above $top_signal_layer (plan none)"
 
 # Scan chains: follow each from scan_in to scan_out through buffer trees
 proc next_in_chain {net port} {

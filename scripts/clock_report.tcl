@@ -162,6 +162,54 @@ foreach inst [get_cells -hierarchical *u_macro] {
   }
 }
 
+# Hold at the SRAM inputs: the worst slack over the corners, and the hold
+# buffers that repair put in front of each input
+set input_pins 0
+set buffered_pins 0
+set hold_buffers 0
+set worst_hold ""
+foreach inst [get_cells -hierarchical *u_macro] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    incr input_pins
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && abs($slack) < 1e20 && ($worst_hold eq "" || $slack < [lindex $worst_hold 0])} {
+      set worst_hold [list $slack [get_full_name $pin]]
+    }
+
+    # Walk back through the hold buffers that drive the pin
+    set chain 0
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match hold* [$driver getName]]} break
+      incr chain
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$chain > 0} {
+      incr buffered_pins
+      incr hold_buffers $chain
+    }
+  }
+}
+if {$worst_hold eq ""} {
+  puts "clock report: FAIL, no hold slack at any SRAM input"
+  incr failures
+} else {
+  puts [format "SRAM inputs %d, %d behind hold buffers, %d hold buffers in all; worst hold slack %.1f ps at %s" \
+    $input_pins $buffered_pins $hold_buffers [lindex $worst_hold 0] [lindex $worst_hold 1]]
+}
+
 if {$failures > 0} {
   puts "clock report: FAIL, $failures skew checks over the limit"
   exit 1
