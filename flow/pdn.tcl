@@ -16,7 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.46
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.856 -pitch 4.8 -offset 0.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 \
@@ -40,7 +40,9 @@ add_pdn_connect -grid macro_upright -layers {M4 M5}
 add_pdn_connect -grid macro_upright -layers {M5 M6}
 
 # Macros on their side: their M4 pins run upright, so they meet the M6
-# straps through stacked vias
+# straps through stacked vias. The M6 offset keeps every strap at least
+# 1 um from a fakeram's pin edge, because the stacks' M5 pads there would
+# take the M5 tracks that the signal pins need.
 define_pdn_grid -name macro_on_side -voltage_domains CORE -macro \
   -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macro_on_side -layers {M4 M6}
