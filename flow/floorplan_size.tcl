@@ -29,19 +29,14 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-# Size the core for the target utilization and aspect ratio
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$aspect * $core_height}]
-set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-
-# Leave a margin of two rows, and the same in proportion at the ends, so that
-# the die keeps the core's aspect ratio
+# Keep the outline of the RTL freeze: the frozen RTL's area at 52 % in a
+# 5:1 core, with two rows of margin and the same in proportion at the ends.
+# Later RTL changes must fit it, because the SoC floorplan holds this outline.
+set core_width 353.700
+set core_height 70.740
+set rows [expr {round($core_height / $row_height)}]
+set margin_x 2.700
 set margin_y [expr {2 * $row_height}]
-set margin_x [expr {round($aspect * $margin_y / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
