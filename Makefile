@@ -167,6 +167,7 @@ flow-ci: global-place
 
 include tests.mk
 include scripts/own_checks.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Trial synthesis of the MAC array alone, for its area against COLS
