@@ -131,3 +131,124 @@ Second reading
        downstream node took as the data of an earlier header.
      - After a reset the node forwards nothing until the first header.
      - Bench run ``ring``.
+
+After RTL freeze
+----------------
+
+Four items were found after the RTL freeze, by reading the RTL and the
+verification record against the interface document. The RTL fix is in
+commit f295bf7, and the bench checks came first, in 80c2e9c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FR-1
+     - medium
+     - A ring read of ``FRAME_COUNT`` in the first ring cycle in which
+       ``STATUS.core_reset`` reads 1 returned the count from before the
+       reset. This happened when the ring edge that took the core reset came
+       less than one ``clk`` period after it, before the count cleared. The
+       clear changes several bits of the Gray-coded count at once, so a ring
+       edge during the change can also return a value that is neither the
+       old count nor 0.
+     - The core clears the count in the first cycle after its reset. The ring
+       side reads ``FRAME_COUNT`` as 0 while it sees the core reset and for
+       one ring cycle after it, which covers the clear's way through the
+       synchronizers.
+     - Bench run ``core_reset`` (seeds 5 and 11), with ``FRAME_COUNT`` read
+       back to back across core resets placed 1 ns apart. It fails on the
+       frozen RTL and passes on the fix.
+   * - FR-2
+     - medium
+     - The core cleared the weight FIFO's read pointer as its reset started,
+       while the ring side went on sampling it for two or three ring cycles.
+       The ``ERROR.weight`` flag of SR-3 relied on the core reset reaching
+       the ring side before the cleared pointer, and two independent
+       crossings give no such order. With the write pointer wrapped to 0
+       (eight words pushed since the last reset), a core reset crossing
+       slower than the pointer's by more than one ``clk`` period made the
+       ring side see the FIFO empty, and the lost words were not flagged.
+     - The read pointer holds through a core reset and clears in the first
+       cycle after it, while the ring side still holds its pointer
+       synchronizer in reset. The flag then depends on the core reset alone.
+     - Bench run ``min_reset`` (seeds 7 and 9), with core resets at each of
+       the eight FIFO positions against a weight word in flight. RTL
+       simulation has no crossing delays, so this run checks the fixed
+       behaviour but cannot show the race on the frozen RTL. It passes on
+       both.
+   * - FR-3
+     - low
+     - The surviving mutant that inverts bit 2 of ``head_quiet`` in
+       ``rpe_sequencer`` was argued only from the timing of the twelve runs.
+     - The testbench's list of weaknesses now argues from the structure that
+       no input sequence can tell the mutant apart: the count is read only
+       together with ``nms_row0_ready``, which cannot rise within the count's
+       last four cycles. No run was added, because none can fail.
+     - Mutant check of the sign-off command (the survivor stays listed).
+   * - FR-4
+     - low
+     - The floorplan check's count of signal wires above M7 had never been
+       seen to fail.
+     - A database with one M8 signal wire added
+       (``scripts/floorplan_faults.tcl``) makes it fail.
+     - ``runs/own_checks.rst``.
+
+Closure revision
+----------------
+
+The revised floorplan and power grid were read once against the budgets and
+the facts of the first routed layout, by a reader who had only the
+requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - CR-1
+     - rejected
+     - Feeding every M9 strap at both ends, in place of one mid-height point
+       on every third strap, was said to take the SoC mesh's drop out of the
+       check: 59.8 mA a rail crosses the SoC's mesh to the strap ends, in
+       series with the block's 12.6 mV.
+     - Not a fault of the block. The 2 % is the block's own share, measured
+       from its supply pins where the SoC's continuous M9 straps enter at the
+       north and south edges. The SoC's drop up to there is its own budget.
+       The specification says so, and the integration notes give the current
+       at each strap end.
+     - Integration notes, "Supply"; sign-off's feed points at both ends of
+       every M9 strap (``make power-sources`` compares them with the
+       floorplan); the IR drop of run 13.
+   * - CR-2
+     - high
+     - With the current entering at the long edges, only M9 (1.6 um every
+       16 um a rail, about 17.7 ohm a strap) carried it up to 35 um to
+       mid-height: 3.8 mV at best for 37.7 mW against the 2 mV given to M9
+       and M8, and about 9.1 mV at the west end.
+     - Full-height M7 straps taking about a quarter of M7's tracks, M9
+       straps at 2.0 um every 6 um a rail, M8 straps tying them, and a budget
+       of 4.5 mV for M9, M8 and M7 (specification, "Power"). The west end
+       sets the densities.
+     - Sign-off's IR drop on run 13's routed layout, with the split read
+       from its voltages; M7 usage at run 13's global route.
+   * - CR-3
+     - medium
+     - M5 straps over the supply stripes of the fakerams on their side take
+       the M5 tracks of the pin row, because the stripes start 48 nm from
+       the pin edge: 608 pins over the four banks would be left with only
+       wrong-way M4 access.
+     - No M5 strap runs over a fakeram. Its vertical M4 supply pins are
+       crossed by the M6 straps through stacked vias instead, and no M6
+       strap lies within 1 um of its pin edge.
+     - Pin access alone on run 13's placed database (no macro pin without
+       an access point), then the routed layout's marker count.

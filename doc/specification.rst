@@ -304,42 +304,117 @@ the east half of the south edge, the ``ring_`` pins on the east edge, and the
 ``scan_`` pins on the west edge.
 
 =============  =================  ============================================  ==================================
-Region         x (first cut, um)  Logic                                         Macros
+Region         x (um)             Logic                                         Macros
 =============  =================  ============================================  ==================================
 Pyramid        0 to 40            pixel input registers, pyramid builder        ``u_lb_half``, ``u_lb_quarter``
-                                                                                north
-Grid buffers   40 to 100          window unit, line-buffer side                 ``u_lb_grid0``, ``1`` north,
-                                                                                ``2``, ``3`` south
+                                                                                north, upright
+Grid buffers   40 to 100          window unit, line-buffer side, between the    ``u_lb_grid0``, ``2`` at 44.0 um,
+                                  two macro columns                             ``u_lb_grid1``, ``3`` at 84.0 um,
+                                                                                upright, north and south
 Feature banks  100 to 190         window unit, bank side; requantizer writes    ``u_fmap0`` north, ``u_fmap1``
-                                                                                south
+                                                                                south, on their side
 Array          190 to 280         MAC array, weight registers, accumulators,    ``u_wbank0`` north, ``u_wbank1``
-                                  sequencer                                     south
-Output         280 to 332         heatmap, suppression, candidate registers,    ``u_lb_heat`` south
-                                  ring node and crossings
+                                  sequencer                                     south, on their side
+Output         280 to 356         heatmap, suppression, candidate registers,    ``u_lb_heat`` south at 282.0 um,
+                                  ring node and crossings                       upright
 =============  =================  ============================================  ==================================
 
 The 256 x 128 banks are 84 um tall, so they lie on their side, as do the
-256 x 64 banks and the grid and heatmap buffers. The two pyramid buffers stand
-upright at the west end with their pin edges facing each other across a 14 um
-channel, because two 128 x 64 regfiles on their side (33.6 um each) do not fit
-the 40 um pyramid region with their halos. Every macro keeps a halo of at least 2 um, a channel of at least 10 um where two pin edges
-face each other, and a soft blockage a few um deep in front of its pin edge.
-The array region is kept below 70 % density. Each macro is then moved inward
-by less than one track pitch, so that its pin centres lie on M4 tracks and,
-for a macro on its side, on M5 tracks too.
+256 x 64 banks, with their pin edges facing the array and the window logic
+across the middle of the strip. Their pins are 288 nm apart, so they are
+reached on M5 in the layer's own direction.
+
+Every regfile stands upright (8.36 um wide), with its pin edge vertical. Its
+pins are horizontal M4 at a 96 nm pitch (64 x 64) or 144 nm (128 x 64), so
+they are left on M4 in the layer's direction. On its side, a 64 x 64 regfile
+puts the same pins on a horizontal edge, where every pin must be left by a
+via and the stubs of neighbouring pins break the M4 end-of-line and spacing
+rules, which the first routed layout showed (run 11). The macros are placed as
+follows:
+
+* The pyramid buffers stand at the west end of the north edge, their pin
+  edges facing each other across a 14 um channel of pyramid logic.
+* The grid buffers form two columns, one macro at the north edge and one at
+  the south edge in each. The west column (``u_lb_grid0``, ``2``, mirrored)
+  has its pins on its east edge and the east column (``u_lb_grid1``, ``3``)
+  on its west edge, so both face the window's line-buffer logic in the
+  31.6 um between them. In each column, two 28 um macros with their 2 um
+  halos leave a 10.7 um channel (14.7 um between the macros) for the
+  east-west wiring on M2 and M4.
+* The heat buffer stands at the south edge of the output region, mirrored,
+  with its pins on its east edge facing the suppression logic.
+
+Every macro keeps a halo of at least 2 um, a channel of at least 10 um where
+two pin edges face each other, and a soft blockage 4 um deep in front of its
+pin edge. The array region is kept below 70 % density. Each macro is then
+moved inward by less than one track pitch, so that its pin centres lie on M4
+tracks and, for a macro on its side, on M5 tracks too.
 
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M9 straps that are the
-block's supply pins, joined to M6 by stacked vias. The plan had an M8 and M9
-mesh, but the power grid generator cannot join M8 to M6 without straps on M7
-(PDN-0179), and M7 carries no power, so all seven signal
-layers keep their capacity over the macros. The stacked vias use single
-cuts, at most five to a row, which keeps their M7 pads within the 0.64 um
-maximum width of M7. Static IR drop stays within 2 % on
-each rail, with 4, 3, 2.5 and 1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and
-64 x 64 macros on top of the logic's own power.
+The grid has M1 and M2 rails, M5 and M6 straps, full-height M7 straps, M8
+straps, and M9 straps that run the full height of the die and are the
+block's supply pins. Signals stop at M7, so M8 and M9 go almost entirely to
+power and M7 gives about a quarter of its tracks. The SoC's own M9 straps run
+north and south across the block's neighbours and join every M9 strap of
+both rails at the block's north and south edges (see the integration notes).
+Static IR drop stays within 2 % on each rail, 12.6 mV at 0.63 V, measured
+from those strap ends. The SoC's drop up to them is the SoC's own budget.
+
+The macros draw 4, 3, 2.5 and 1.5 mW for the 256 x 128, 256 x 64, 128 x 64
+and 64 x 64 macros, 26.5 mW for the eleven. The logic drew 11.2 mW on the
+workload at SS in run 11, so the block draws about 37.7 mW, 59.8 mA a rail.
+The west end sets the densities: the two 128 x 64 and four 64 x 64 regfiles
+and the pyramid draw about 12.5 mW in the first 60 um, 0.33 mA for each um
+of the strip's length, twice the average.
+
+The 12.6 mV is shared out as follows:
+
+====================================  ======  ==========================================================
+Segment                               Budget  Structure
+====================================  ======  ==========================================================
+M9, M8 and M7, from the strap ends    4.5 mV  M9 2.0 um wide, one strap of each rail every 6.0 um;
+to the middle of the strip                    M7 0.544 um, one of each rail every 4.8 um, full height;
+                                              M8 1.6 um, one of each rail every 6.0 um
+Via stacks from M9 down to M5         2.5 mV  M9 to M8 and M8 to M7 by arrays at every crossing, M7 to
+                                              M6 by 3 x 7 cuts, M6 to M5 by 2 cuts
+M5, M6 and the rails                  3.0 mV  M5 0.12 um and M6 0.288 um, one of each rail every 5.4 um;
+                                              M1 and M2 rails on every row
+Into the macros' supply pins          2.6 mV  upright regfiles: M5 straps 0.12 um wide, one of each rail
+                                              every 1.2 um over the macro; fakerams: every M6 strap
+                                              across their M4 pins by stacked vias
+====================================  ======  ==========================================================
+
+An M9 strap fed at both ends and loaded evenly drops I R / 8 at its middle.
+At 0.401 ohm a square, a 2.0 um strap over the die's 71.82 um has 14.4 ohm,
+and a 6 um column at the west end draws 1.98 mA, so M9 alone would drop
+3.6 mV there. The widest M7 strap in the layer's width table, 0.544 um, has
+52 ohm over the core's height. At one strap of each rail every 4.8 um (two
+straps and their spacing cover 19 of the 75 tracks in 4.8 um, a quarter),
+a 6 um column holds 1.25 of them, which brings the column to 10.7 ohm and
+the drop at the west end's middle to 2.7 mV. The M8 straps tie every M9
+strap to the M7 straps below it, and spread the west end's current to its
+neighbours. M9 and M8 are at the spacing of wide wires (1.0 um for M9's
+2.0 um straps), and the via arrays between them have their cut pitch set,
+because the default arrays break the cut spacing.
+
+Every macro supply pin is joined at many points. An upright regfile's 19
+(64 x 64) or 45 (128 x 64) horizontal M4 pins of each rail meet six M5
+straps of each rail, 1.2 um apart, which start 1.2 um from the macro's west
+edge and so stay clear of the pin edge. A fakeram on its side has vertical
+M4 pins that start 48 nm from its pin edge. No M5 strap runs over it, because
+an M5 strap on those pins would take the M5 tracks that 75 % of the signal
+pins need for their vias. Each M6 strap crosses every one of its M4 pins
+instead, through a stacked via (three crossings of each rail over the 16.72
+um height). The M6 straps are offset so that none lies within 1 um of a
+fakeram's pin edge, where the stacks' M5 pads would take the same tracks.
+
+The grid was chosen with OpenROAD's own power-grid analysis on a placed
+database, with the workload's instance power from run 11's sign-off and the
+macro power above (``scripts/ir_estimate.tcl``). That design estimate gave
+0.52 % on VDD and 0.45 % on VSS on run 12's placement, worst in the pyramid
+region. Sign-off's figure on the routed layout is in the README.
 
 Clock tree
 ----------
@@ -377,3 +452,74 @@ Throughput is measured by the testbench over back-to-back frames after the
 first frame's fill, as the MACs that the configured network needs divided by
 4 x ``COLS`` times the cycles measured, and printed as
 ``FIGURE mac_utilization_pct``.
+
+ECO revision
+------------
+
+The ECO revision adds the rounding mode of the interface document, turned on
+by ``FRAME_SHAPE.round`` (bit 31). It is made after netlist freeze as a change
+to the routed base database, so the base RTL, the flow scripts and
+``make signoff`` of the base stay as they are, and the base database still
+rebuilds exactly. The RTL change is planned at about 100 gates and one flop.
+
+=================  ==================================================================
+Module             Change
+=================  ==================================================================
+``rpe_registers``  one flop, ``cfg_round``, on ``ring_clk``: cleared by the ring reset,
+                   loaded from bit 31 of an accepted ``FRAME_SHAPE`` write, read back
+                   in bit 31
+``guillemot_rpe``  ``cfg_round`` wired from the registers to the array
+``rpe_mac_array``  the first-pass load value of the accumulators, decoded from
+                   ``cfg_round`` and the held layer shift ``layer_shift``
+=================  ==================================================================
+
+``cfg_round`` reaches the core as a static configuration field, in the same
+way as the other ``cfg_*`` fields. It can change only while the core is
+stopped, and the crossing entry and the 1.0 ns ``set_max_delay`` of
+``u_registers.cfg_*`` cover it with no new constraint.
+
+In the array the load value enters the load mux in front of
+``accumulator_operand``, one stage ahead of the accumulator add, so the
+24-bit add closes in one cycle as before. The shift comes from ``layer_shift``,
+the register beside the array that holds the current set's shift for the
+requantizer. It is loaded when the first position of a set enters the
+multipliers, so during a first pass it holds that set's own shift, and every
+pass of an output group belongs to one layer. A shift s of 1 to 21 sets bit
+s-1 of the load value, a larger shift sets bit 20, and a shift of 0 or
+``cfg_round`` clear gives zero. Bit 20 is enough for every larger shift,
+because no sum reaches 2^20 in magnitude, and it keeps the change to bits 20
+to 0 of the load mux. The decoder is shared by the eight columns. With
+``cfg_round`` clear the load value is zero and the array is the base
+revision's logic.
+
+The new gates are placed in the array region beside the weight banks, which
+is kept below 70 % density for them. The flop joins an existing ``ring_clk``
+leaf at the east end and scan chain 7. The clock tree and the macros are not
+changed.
+
+The ECO revision is built from patches, which ``make`` applies to a copy:
+
+====================================  ================================================================
+File or target                        Use
+====================================  ================================================================
+``eco/rtl.patch``                     the RTL change, ``diff -u`` of ``rpe_registers.sv``,
+                                      ``rpe_mac_array.sv`` and ``guillemot_rpe.sv``
+``eco/tb.patch``                      the testbench runs of the rounding mode
+``eco/model.patch``                   the rounding mode of the reference model and its cases
+``eco/design.patch``                  the bench runs of the ECO revision in ``design.json``
+``make eco-sources``                  copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+                                      ``design.json`` to ``build/eco/``, applies every
+                                      ``eco/*.patch``, generates the cases with the patched
+                                      model (the base cases must come out unchanged) and points
+                                      ``build/eco/design.json`` at the copy
+``make eco-synth``                    synthesizes ``build/eco/rtl`` with the base's settings into
+                                      ``build/eco_flow``
+``make eco-patch``                    regenerates one patch from the edited copy, for example
+                                      ``make eco-patch AREA=rtl NAME=rtl``
+``signoff/guillemot_rpe_eco.toml``    the ECO's sign-off configuration, with the same locked limits;
+                                      its function and logic checks run on the patched sources
+====================================  ================================================================
+
+A patch is applied without fuzz, so ``make eco-sources`` fails as soon as the
+base changes under one of its hunks. You then apply the failed hunks by hand
+in ``build/eco`` and regenerate the patch with ``make eco-patch``.

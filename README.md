@@ -58,6 +58,16 @@ At freeze the floorplan fixes a die of 359.10 x 71.82 um and a core of
 the bench (90 % of lines and branches), and a change to `rtl/` needs a reason
 from a report, a review or a failing test.
 
+Two faults were found in the RTL after the freeze and fixed in commit f295bf7
+(design review, "After RTL freeze", FR-1 and FR-2). The core now clears the
+weight FIFO's read pointer and the frame count in the first `clk` cycle after
+its reset, not as the reset starts, and the ring side reads `FRAME_COUNT` as 0
+while it sees the core reset and for one ring cycle after it. The bench checks
+for both came first (commit 80c2e9c), and the `FRAME_COUNT` check fails on the
+frozen RTL. The fix adds three flops and about seven gates, and synthesis now
+gives 46,443 cells (run 13). The outline stays as frozen, because
+`flow/floorplan_size.tcl` holds it rather than sizing the die again.
+
 ## Repository
 
 | Folder | Contents |
