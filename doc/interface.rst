@@ -174,7 +174,8 @@ Addr     Register         Access  Fields
                                   [16:8] ``weight_sets`` needed by the layer table
 0x003    ``ERROR``        W1C     [0] ``config``, [1] ``weight``, [2] ``ring``, [3] ``stream``
 0x004    ``FRAME_COUNT``  RO      [15:0] completed frames
-0x010    ``FRAME_SHAPE``  guarded [2:0] W/128-1, [13:8] H/16-1, [31] reserved (reads 0)
+0x010    ``FRAME_SHAPE``  guarded [2:0] W/128-1, [13:8] H/16-1, [31] reserved (reads 0), or
+                                  ``round`` in the ECO revision (see `ECO revision`_)
 0x011    ``THRESHOLD``    guarded [7:0] objectness threshold, signed
 0x012    ``LAYERS``       guarded [2:0] number of layers minus 1
 0x020+L  ``LAYER`` L      guarded for L = 0 to 7: [1:0] output groups of 8 channels minus 1,
@@ -184,7 +185,12 @@ Addr     Register         Access  Fields
 Writes to read-only registers are ignored and set no error bit. Reserved bits
 read as 0 and ignore writes. Reset values: ``CTRL`` 0, ``ERROR`` 0, ``FRAME_SHAPE`` 0 (128 x 16), ``THRESHOLD``
 0, ``LAYERS`` 0 (one layer), every ``LAYER`` 0 (8 outputs, shift 0, no ReLU).
-``FRAME_COUNT`` is kept in the core and cleared by the core reset only.
+``FRAME_COUNT`` is kept in the core and cleared by the core reset only. The
+count holds its value through the core reset and clears at its end. A read made
+before ``STATUS.core_reset`` reads 1 returns the count from before the reset. A
+read returns 0 in every ring cycle in which ``STATUS.core_reset`` reads 1 and in
+the ring cycle after it, while the cleared count crosses to the ring side, and
+the count then reads 0 until the next frame completes.
 
 ``STATUS`` fields:
 
@@ -367,3 +373,75 @@ Both                   Everything returns to its reset state.
 
 The engine is not specified to accept a new frame until ``CTRL.run`` has been
 set again after a ring reset.
+
+ECO revision
+------------
+
+The block is delivered in two revisions with the same ports, register map and
+timing. The base revision truncates at requantization, as described in
+`Layers`_. The ECO revision adds rounding to nearest, which you turn on with
+bit 31 of ``FRAME_SHAPE``. The base revision reserves that bit. With the bit
+clear, the ECO revision gives exactly the outputs of the base revision, so
+truncation stays the default.
+
+====  =========  =======  =====  =====================================================
+Bit   Field      Access   Reset  Function
+====  =========  =======  =====  =====================================================
+31    ``round``  guarded  0      1 rounds each requantization to nearest, 0 truncates
+====  =========  =======  =====  =====================================================
+
+``round`` is written together with the rest of ``FRAME_SHAPE``, so every
+accepted write of ``FRAME_SHAPE`` sets or clears it. The write is accepted only
+while the engine is stopped, as `Configuration writes`_ describes. A write that
+arrives while a frame runs is dropped as a whole, ``round`` included, and sets
+``ERROR.config``. The frame in progress therefore never changes mode, and every
+frame computes all its layers in the mode that ``FRAME_SHAPE`` held when it
+started. A frame that starts after an accepted write uses the new value, however
+soon after the write ``CTRL.run`` is set. The ring reset clears ``round``, and a
+core reset alone keeps it.
+
+Rounding
+~~~~~~~~
+
+With ``round`` set, the accumulator of each output channel starts at half an
+output LSB of the layer's shift s instead of zero:
+
+=============  ====================
+Shift s        Start value
+=============  ====================
+0              0
+1 to 21        2^(s-1)
+22 to 31       2^20
+=============  ====================
+
+The requantization that follows is unchanged: the arithmetic shift right by s,
+the saturation to -128 to 127, and ReLU where the layer has it. The result is
+the sum divided by 2^s and rounded to the nearest integer, with a tie rounded
+up (toward plus infinity), then saturated. The start value and every partial
+sum fit the 24-bit accumulator, because 2^20 + 36 x 2^14 < 2^23. Above a shift
+of 21 the start value stays at 2^20. Every sum is smaller than 2^20 in
+magnitude, so this gives the rounded result (0 for every sum) just as 2^(s-1)
+would. A shift of 0 is exact in both modes.
+
+For a layer with a shift of 3 (an output LSB of 8, a start value of 4):
+
+========  ==========  =======================  =======================
+Sum       Sum / 8     Base revision            ``round`` set
+========  ==========  =======================  =======================
+300       37.5        37                       38
+-300      -37.5       -38                      -37
+-301      -37.625     -38                      -38
+-4        -0.5        -1                       0
+1020      127.5       127                      127 (128 saturated)
+-1028     -128.5      -128 (-129 saturated)    -128
+========  ==========  =======================  =======================
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both revisions return the same ``ID``. To find out which one you have, write
+``FRAME_SHAPE`` with bit 31 set while the engine is stopped and read it back.
+The base revision returns bit 31 as 0, because the bit is reserved, and the ECO
+revision returns 1. Note that the base revision ignores the bit without an
+error, so a driver that wants rounding must check the read-back before it
+relies on rounded outputs.

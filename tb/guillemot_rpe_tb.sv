@@ -2041,39 +2041,81 @@ module guillemot_rpe_tb;
     wait_core_reset_seen(1'b0);
   endtask
 
-  // FRAME_COUNT must read 0 in every ring cycle in which STATUS.core_reset reads 1
+  // FRAME_COUNT must read 0 from the first ring cycle in which STATUS.core_reset
+  // reads 1, through the ring cycle after it falls, until the next frame
   task automatic frame_count_across_core_reset();
     logic [31:0] count [READS_AROUND];
     logic [31:0] status [READS_AROUND];
+    logic [31:0] count_cycle [2 * READS_AROUND];
+    logic [31:0] before_cycle [2 * READS_AROUND];
+    bit reset_cycle [2 * READS_AROUND];
     logic [31:0] count_before;
-    bit cleared;
+    int offset;
+    int cycle;
+    int first_seen;
+    int last_seen;
+    string where;
 
     note("FRAME_COUNT and STATUS read back to back across a core reset, swept over 20 ns");
     build_block_case();
     stop_engine();
     program_case(CASE_BLOCKS, 1'b1);
     run_set(1'b1);
-    for (int offset = 0; offset < 20; offset++) begin
-      // Two frames after a reset leave Gray code 0011, so two bits fall at the next one
-      run_frames(CASE_BLOCKS, 0, 2, 100000);
-      frame_count_expect();
-      count_before = 32'(bench_frame_count);
-      reads_around_core_reset(ADDR_FRAME_COUNT, offset, 200 + 2 * offset, count);
-      reads_around_core_reset(ADDR_STATUS, offset, 201 + 2 * offset, status);
-      cleared = 1'b0;
-      for (int i = 0; i < READS_AROUND; i++) begin
-        if (status[i][2] && count[i] != 32'h0)
-          fail($sformatf("FRAME_COUNT read %0d in read %0d of a core reset %0d ns into the sweep, where STATUS.core_reset reads 1",
-                         count[i], i, offset));
-        else if (count[i] != 32'h0 && count[i] != count_before)
-          fail($sformatf("FRAME_COUNT read %0d in read %0d of a core reset %0d ns into the sweep, neither %0d nor 0",
-                         count[i], i, offset, count_before));
-        else if (cleared && count[i] != 32'h0)
-          fail($sformatf("FRAME_COUNT read %0d in read %0d of a core reset after it had read 0", count[i], i));
-        cleared |= (count[i] == 32'h0);
+    for (int alignment = 0; alignment < 10; alignment++) begin
+      // Repeat each alignment one ring period later, so that the reads of the
+      // second pass land on the ring cycles between those of the first
+      for (int pass = 0; pass < 2; pass++) begin
+        offset = alignment + 10 * pass;
+
+        // Two frames after a reset leave Gray code 0011, so two bits fall at the next one
+        run_frames(CASE_BLOCKS, 0, 2, 100000);
+        frame_count_expect();
+        count_before = 32'(bench_frame_count);
+        reads_around_core_reset(ADDR_FRAME_COUNT, offset, 200 + 2 * offset, count);
+        reads_around_core_reset(ADDR_STATUS, offset, 201 + 2 * offset, status);
+        for (int i = 0; i < READS_AROUND; i++) begin
+          cycle = 2 * i + 1 - pass;
+          count_cycle[cycle] = count[i];
+          before_cycle[cycle] = count_before;
+          reset_cycle[cycle] = status[i][2];
+        end
       end
-      if (!cleared)
-        fail($sformatf("FRAME_COUNT never read 0 around a core reset %0d ns into the sweep", offset));
+
+      // Find the ring cycles in which STATUS.core_reset reads 1
+      first_seen = -1;
+      last_seen = -1;
+      for (cycle = 0; cycle < 2 * READS_AROUND; cycle++)
+        if (reset_cycle[cycle]) begin
+          if (first_seen < 0)
+            first_seen = cycle;
+          else if (last_seen != cycle - 1)
+            fail($sformatf("STATUS.core_reset read 1, 0 and 1 again across one core reset at alignment %0d ns",
+                           alignment));
+          last_seen = cycle;
+        end
+      if (first_seen < 1 || last_seen > 2 * READS_AROUND - 4)
+        fail($sformatf("the reads at alignment %0d ns did not reach from before to past the end of the core reset",
+                       alignment));
+      note($sformatf("alignment %0d ns: STATUS.core_reset reads 1 in ring cycles %0d to %0d of %0d",
+                     alignment, first_seen, last_seen, 2 * READS_AROUND));
+
+      // Judge FRAME_COUNT in every ring cycle
+      for (cycle = 0; cycle < 2 * READS_AROUND; cycle++) begin
+        if (cycle < first_seen) begin
+          if (count_cycle[cycle] != before_cycle[cycle])
+            fail($sformatf("FRAME_COUNT read %0d in ring cycle %0d at alignment %0d ns, before STATUS.core_reset reads 1, where the count is %0d",
+                           count_cycle[cycle], cycle, alignment, before_cycle[cycle]));
+        end else if (count_cycle[cycle] != 32'h0) begin
+          if (cycle <= last_seen)
+            where = "where STATUS.core_reset reads 1";
+          else if (cycle == last_seen + 1)
+            where = "in the ring cycle after STATUS.core_reset falls";
+          else
+            where = "after the core reset and before the next frame";
+          fail($sformatf("FRAME_COUNT read %0d in ring cycle %0d at alignment %0d ns, %s",
+                         count_cycle[cycle], cycle, alignment, where));
+        end
+      end
     end
     frame_count_expect();
     stop_engine();
