@@ -21,9 +21,35 @@ Pins                            Edge
 ``scan_*``                      west
 ==============================  ===================================
 
-The supply pins are the M9 straps of the block's power mesh. Connect them to
-the SoC's M9 and above. The block uses M1 to M7 for signals, so you may route
-over it only above M7. M8 is empty, and on M9 only between the block's straps.
+The block is wired on M1 to M7 for signals, and its power grid takes most of
+M8 and M9 over the whole strip, so nothing of the SoC may be routed over it.
+
+Supply
+------
+
+The supply pins are the block's M9 straps, 2.0 um wide and the full height
+of the die. Counted from the die's west edge, a VSS strap is centred at
+3.7 um and a VDD strap at 6.7 um, and each rail repeats every 6.0 um, 59
+straps a rail. The SoC's own M9 straps, which run north and south across the
+ISP and the memory fabric, must continue every one of them at the block's
+north and south edges, so that each strap is fed at both ends. The block's
+static IR drop of 2 % (12.6 mV at 0.63 V) is its own share, measured from
+those strap ends, and the SoC's drop up to them is the SoC's budget.
+
+The block draws about 37.7 mW on the workload at the slow corner, about
+60 mA a rail. On average each of the 118 strap ends of a rail carries about
+0.5 mA, and the straps at the west end, where six regfiles and the pyramid
+sit, carry about twice that.
+
+The memories draw the specification's power in this figure (4, 3, 2.5 and
+1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and 64 x 64 macros). Sign-off
+reads copies of the placeholder Liberty views with their power groups
+removed, because the placeholders' own tables would count each macro a second
+time (``flow/macro_views.tcl``). The production memories' figures replace
+these, and the drop must be checked again with them.
+
+Memory abstracts
+----------------
 
 The memories are placed and routed against abstracts of the platform's
 placeholder macros. The four fakerams lie on their side, and the router can
@@ -65,14 +91,14 @@ The port budgets below are the specification's. The delays count from the
 mean clock arrival at the block's port registers, so the SoC must place its
 own registers against the same reference.
 
-=============  ====================  =====================================
-Ports          Outside delay         Load or driver
-=============  ====================  =====================================
-``pix_*``      350 ps                5 fF
-``cand_*``     500 ps                5 fF
-``ring_in_*``  4.5 ns                BUFx2_ASAP7_75t_R
-``ring_out_*`` 4.5 ns                10 fF
-=============  ====================  =====================================
+==============  ====================  =====================================
+Ports           Outside delay         Load or driver
+==============  ====================  =====================================
+``pix_*``       350 ps                5 fF
+``cand_*``      500 ps                5 fF
+``ring_in_*``   4.5 ns                BUFx2_ASAP7_75t_R
+``ring_out_*``  4.5 ns                10 fF
+==============  ====================  =====================================
 
 The block drives every output from a register and registers every data input
 behind its pin. ``pix_tready`` and ``cand_ready`` go through register slices,

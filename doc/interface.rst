@@ -9,32 +9,32 @@ not part of the contract, unless a rule below names them.
 Ports
 -----
 
-=================  ====  =====  ==========  ====================================================
-Port               Dir   Width  Clock       Function
-=================  ====  =====  ==========  ====================================================
-``clk``            in    1                  core clock, 1.0 GHz
-``rst_n``          in    1      async       core reset, active low
-``pix_tdata``      in    32     ``clk``     four pixels, byte 0 is the leftmost
-``pix_tvalid``     in    1      ``clk``     AXI4-Stream valid
-``pix_tlast``      in    1      ``clk``     last beat of a pixel row
-``pix_tuser``      in    1      ``clk``     first beat of a frame
-``pix_tready``     out   1      ``clk``     AXI4-Stream ready, driven from a register
-``cand_data``      out   64     ``clk``     one candidate word per beat
-``cand_valid``     out   1      ``clk``     AXI4-Stream valid
-``cand_last``      out   1      ``clk``     last beat of a frame's list
-``cand_ready``     in    1      ``clk``     AXI4-Stream ready
-``ring_clk``       in    1                  ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``     in    1      async       ring reset, active low
-``ring_in_data``   in    32     ``ring_clk`` ring word from the upstream node
-``ring_in_valid``  in    1      ``ring_clk`` the word is valid
-``ring_in_sop``    in    1      ``ring_clk`` the word is a packet header
-``ring_out_data``  out   32     ``ring_clk`` ring word to the downstream node
-``ring_out_valid`` out   1      ``ring_clk`` the word is valid
-``ring_out_sop``   out   1      ``ring_clk`` the word is a packet header
-``scan_en``        in    1                  scan shift enable and clock-gate test enable
-``scan_in``        in    8                  scan chain inputs (chain 7 on ``ring_clk``)
-``scan_out``       out   8                  scan chain outputs
-=================  ====  =====  ==========  ====================================================
+==================  ====  =====  ============  ====================================================
+Port                Dir   Width  Clock         Function
+==================  ====  =====  ============  ====================================================
+``clk``             in    1                    core clock, 1.0 GHz
+``rst_n``           in    1      async         core reset, active low
+``pix_tdata``       in    32     ``clk``       four pixels, byte 0 is the leftmost
+``pix_tvalid``      in    1      ``clk``       AXI4-Stream valid
+``pix_tlast``       in    1      ``clk``       last beat of a pixel row
+``pix_tuser``       in    1      ``clk``       first beat of a frame
+``pix_tready``      out   1      ``clk``       AXI4-Stream ready, driven from a register
+``cand_data``       out   64     ``clk``       one candidate word per beat
+``cand_valid``      out   1      ``clk``       AXI4-Stream valid
+``cand_last``       out   1      ``clk``       last beat of a frame's list
+``cand_ready``      in    1      ``clk``       AXI4-Stream ready
+``ring_clk``        in    1                    ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``      in    1      async         ring reset, active low
+``ring_in_data``    in    32     ``ring_clk``  ring word from the upstream node
+``ring_in_valid``   in    1      ``ring_clk``  the word is valid
+``ring_in_sop``     in    1      ``ring_clk``  the word is a packet header
+``ring_out_data``   out   32     ``ring_clk``  ring word to the downstream node
+``ring_out_valid``  out   1      ``ring_clk``  the word is valid
+``ring_out_sop``    out   1      ``ring_clk``  the word is a packet header
+``scan_en``         in    1                    scan shift enable and clock-gate test enable
+``scan_in``         in    8                    scan chain inputs (chain 7 on ``ring_clk``)
+``scan_out``        out   8                    scan chain outputs
+==================  ====  =====  ============  ====================================================
 
 Every data input is registered behind its pin, and every output is driven by a
 register. Both streams follow the AXI4-Stream handshake: a beat transfers on a
@@ -164,23 +164,23 @@ Word addresses on the ring. Registers marked *guarded* accept a write only
 while the engine is stopped (see `Configuration writes`_). An unmapped address
 reads as 0 and ignores writes.
 
-=======  ===============  ======  ============================================================
-Addr     Register         Access  Fields
-=======  ===============  ======  ============================================================
-0x000    ``ID``           RO      0x52504531
-0x001    ``CTRL``         RW      [0] ``run``
-0x002    ``STATUS``       RO      [0] ``stopped``, [1] ``busy``, [2] ``core_reset``,
-                                  [3] ``table_invalid``, [4] ``weights_pending``,
-                                  [16:8] ``weight_sets`` needed by the layer table
-0x003    ``ERROR``        W1C     [0] ``config``, [1] ``weight``, [2] ``ring``, [3] ``stream``
-0x004    ``FRAME_COUNT``  RO      [15:0] completed frames
-0x010    ``FRAME_SHAPE``  guarded [2:0] W/128-1, [13:8] H/16-1, [31] reserved (reads 0), or
-                                  ``round`` in the ECO revision (see `ECO revision`_)
-0x011    ``THRESHOLD``    guarded [7:0] objectness threshold, signed
-0x012    ``LAYERS``       guarded [2:0] number of layers minus 1
-0x020+L  ``LAYER`` L      guarded for L = 0 to 7: [1:0] output groups of 8 channels minus 1,
-                                  [12:8] requantization shift, [16] ReLU
-=======  ===============  ======  ============================================================
+=======  ===============  =======  ============================================================
+Addr     Register         Access   Fields
+=======  ===============  =======  ============================================================
+0x000    ``ID``           RO       0x52504531
+0x001    ``CTRL``         RW       [0] ``run``
+0x002    ``STATUS``       RO       [0] ``stopped``, [1] ``busy``, [2] ``core_reset``,
+                                   [3] ``table_invalid``, [4] ``weights_pending``,
+                                   [16:8] ``weight_sets`` needed by the layer table
+0x003    ``ERROR``        W1C      [0] ``config``, [1] ``weight``, [2] ``ring``, [3] ``stream``
+0x004    ``FRAME_COUNT``  RO       [15:0] completed frames
+0x010    ``FRAME_SHAPE``  guarded  [2:0] W/128-1, [13:8] H/16-1, [31] reserved (reads 0), or
+                                   ``round`` in the ECO revision (see `ECO revision`_)
+0x011    ``THRESHOLD``    guarded  [7:0] objectness threshold, signed
+0x012    ``LAYERS``       guarded  [2:0] number of layers minus 1
+0x020+L  ``LAYER`` L      guarded  for L = 0 to 7: [1:0] output groups of 8 channels minus 1,
+                                   [12:8] requantization shift, [16] ReLU
+=======  ===============  =======  ============================================================
 
 Writes to read-only registers are ignored and set no error bit. Reserved bits
 read as 0 and ignore writes. Reset values: ``CTRL`` 0, ``ERROR`` 0, ``FRAME_SHAPE`` 0 (128 x 16), ``THRESHOLD``

@@ -17,30 +17,30 @@ built to meet it.
 Data flow
 ---------
 
-================  =================  ==========================================================
-Unit              Module             Function
-================  =================  ==========================================================
-Pyramid builder   ``rpe_pyramid``    input register slice, frame and row counting, half and
-                                     quarter means, Haar split, grid row writes
-Window unit       ``rpe_window``     the four grid line buffers, 3 x 3 taps for layer 0,
-                                     1 x 1 reads of a feature bank for later layers
-Sequencer         ``rpe_sequencer``  layer, segment, output group, input group and tap loops,
-                                     weight fetch, grid row and bank control
-MAC array         ``rpe_mac_array``  weight banks, 32 weight registers, 4 x 8 multipliers,
-                                     column adder trees, 16 accumulators of 24 bits per column
-Requantizer       ``rpe_requant``    shift, saturation and ReLU, feature bank writes
-Heatmap           ``rpe_heatmap``    score, angle and type of each head output
-Suppression       ``rpe_nms``        heatmap row buffer, 3 x 3 local maximum, sorted list,
-                                     candidate stream
-Ring node         ``rpe_ring_node``  ring protocol on ``ring_clk``
-Registers         ``rpe_registers``  configuration and status on ``ring_clk``, write guard,
-                                     layer table check
-Crossings         ``rpe_cdc_fifo``,  weight FIFO with Gray pointers, two-flop synchronizers
+================  ===================  ==========================================================
+Unit              Module               Function
+================  ===================  ==========================================================
+Pyramid builder   ``rpe_pyramid``      input register slice, frame and row counting, half and
+                                       quarter means, Haar split, grid row writes
+Window unit       ``rpe_window``       the four grid line buffers, 3 x 3 taps for layer 0,
+                                       1 x 1 reads of a feature bank for later layers
+Sequencer         ``rpe_sequencer``    layer, segment, output group, input group and tap loops,
+                                       weight fetch, grid row and bank control
+MAC array         ``rpe_mac_array``    weight banks, 32 weight registers, 4 x 8 multipliers,
+                                       column adder trees, 16 accumulators of 24 bits per column
+Requantizer       ``rpe_requant``      shift, saturation and ReLU, feature bank writes
+Heatmap           ``rpe_heatmap``      score, angle and type of each head output
+Suppression       ``rpe_nms``          heatmap row buffer, 3 x 3 local maximum, sorted list,
+                                       candidate stream
+Ring node         ``rpe_ring_node``    ring protocol on ``ring_clk``
+Registers         ``rpe_registers``    configuration and status on ``ring_clk``, write guard,
+                                       layer table check
+Crossings         ``rpe_cdc_fifo``,    weight FIFO with Gray pointers, two-flop synchronizers
                   ``rpe_sync``
-Wrappers          ``rpe_clock_gate`` ICG cell, SRAM macros
+Wrappers          ``rpe_clock_gate``   ICG cell, SRAM macros
                   and the memory
                   wrappers
-================  =================  ==========================================================
+================  ===================  ==========================================================
 
 The number of array columns is the parameter ``COLS``, held at 8. A weight set
 of 4 x 8 INT8 weights is 256 bits, which the two weight banks deliver in two

@@ -73,17 +73,17 @@ SRAM clock pins against the mean register arrival at SS: ``u_wbank0`` -20 ps,
 ``3`` +6 to +10 ps, ``u_lb_heat``, ``u_lb_quarter`` and ``u_lb_grid0`` +23 to
 +25 ps, ``u_lb_half`` +61 ps.
 
-===========================  ===============  ===============
+===========================  ================  ===============
 Figure                       Placed (3_place)  Tree (4_cts)
-===========================  ===============  ===============
-Setup WNS, both corners      +39 ps (ideal)   +1.8 ps
-Hold WNS, both corners       not timed        +9.9 ps
-Standard cells               49,196           57,425
-Cell area (um2)              7,243            8,029
-Utilization, cells and       51.9 %           55.0 %
+===========================  ================  ===============
+Setup WNS, both corners      +39 ps (ideal)    +1.8 ps
+Hold WNS, both corners       not timed         +9.9 ps
+Standard cells               49,196            57,425
+Cell area (um2)              7,243             8,029
+Utilization, cells and       51.9 %            55.0 %
 macros over the core
-SLVT share                   11.3 %           10.1 %
-===========================  ===============  ===============
+SLVT share                   11.3 %            10.1 %
+===========================  ================  ===============
 
 What is left
 ------------

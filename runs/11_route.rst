@@ -15,14 +15,14 @@ that lie on their side. To find the cause, pin access alone
 (``pin_access``) was run on run 10's global route, read back from DEF with
 three versions of the fakeram abstracts:
 
-==================================================  ===================================
-Abstract                                             Pin access
-==================================================  ===================================
-platform's, unchanged                                DRT-0073 on ``rd_out[0]`` of all four
-M4 obstruction starting 0.1 um from the pin edge     DRT-0073 on ``rd_out[0]`` of all four
-the same, and the supply strips starting at 0.096 um  no macro pin without an access point
-                                                     (1,224 via and 420 planar points)
-==================================================  ===================================
+======================================================  =====================================
+Abstract                                                Pin access
+======================================================  =====================================
+platform's, unchanged                                   DRT-0073 on ``rd_out[0]`` of all four
+M4 obstruction starting 0.1 um from the pin edge        DRT-0073 on ``rd_out[0]`` of all four
+the same, and the supply strips starting at 0.096 um    no macro pin without an access point
+                                                        (1,224 via and 420 planar points)
+======================================================  =====================================
 
 On a turned macro the pins face a horizontal edge, and M4 is horizontal and
 ``RECTONLY``, so the router may not leave a pin on M4 in the wrong direction.
