@@ -73,6 +73,31 @@ the end of line 90::
 
 Each exited with status 1 and wrote no copy.
 
+``make pin-access``
+-------------------
+
+The placed database of run 12 with M4 obstructed over the whole
+``fakeram_256x64`` abstract, as the platform's abstract has it
+(``scripts/floorplan_faults.tcl``, ``FAULT=pin_cover``)::
+
+   [ERROR DRT-0073] No access point for u_mac_array.u_wbank0.u_macro/rd_out[0] (fakeram_256x64).
+   [ERROR DRT-0073] No access point for u_mac_array.u_wbank1.u_macro/rd_out[0] (fakeram_256x64).
+   make: *** [scripts/own_checks.mk:49: pin-access] Error 1
+
+A first bad input, routing obstructions on M2 to M7 over the pin edge of
+``u_lb_grid0``, did not fail it: the pin access step takes no notice of
+routing obstructions, so the check cannot show a pin blocked that way.
+
+``make power-sources``
+----------------------
+
+A copy of the sign-off configuration with the first VDD feed point moved
+from x = 6.700 to 6.900 um::
+
+   Files - and build/power_sources.toml differ
+   power-sources: FAIL, [power.sources] in /tmp/bad_sources.toml differs from build/power_sources.toml
+   make: *** [Makefile:153: power-sources] Error 1
+
 ``scripts/scan_shift/run.sh``
 -----------------------------
 

@@ -3,7 +3,8 @@
 # Writes a copy of FAULT_IN to FAULT_OUT with one fault for
 # scripts/check_floorplan.tcl. FAULT=m8_wire adds one signal wire segment on
 # M8, FAULT=m7_straps adds full-height M7 straps of both supplies,
-# STRAP_WIDTH um wide with one every STRAP_PITCH um.
+# STRAP_WIDTH um wide with one every STRAP_PITCH um. FAULT=pin_cover obstructs
+# M4 over a whole fakeram abstract, for the pin access check.
 
 foreach variable {FAULT FAULT_IN FAULT_OUT} {
   if {![info exists ::env($variable)]} {
@@ -50,6 +51,17 @@ switch $::env(FAULT) {
       incr count
     }
     puts "faults: $count M7 straps of $::env(STRAP_WIDTH) um every $::env(STRAP_PITCH) um"
+  }
+  pin_cover {
+    # Obstruct M4 over the whole of one fakeram abstract, pin edge included,
+    # as the platform's own abstract does
+    set master [[ord::get_db] findMaster fakeram_256x64]
+    if {$master eq "NULL"} {
+      puts "faults: FAIL, no fakeram_256x64 master"
+      exit 1
+    }
+    odb::dbBox_create $master [$tech findLayer M4] 0 0 [$master getWidth] [$master getHeight]
+    puts "faults: M4 obstructed over the whole fakeram_256x64 abstract"
   }
   default {
     puts "faults: FAIL, unknown fault $::env(FAULT)"

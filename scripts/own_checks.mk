@@ -7,7 +7,7 @@ FINAL_ODB := $(OWN_CHECKS_RESULTS)/6_final.odb
 FINAL_SPEF := $(OWN_CHECKS_RESULTS)/6_final.spef
 PLACED_FLOORPLAN_ODB := $(OWN_CHECKS_RESULTS)/2_floorplan.odb
 
-.PHONY: scan-shift vt-share final-clock-report final-floorplan
+.PHONY: scan-shift vt-share final-clock-report final-floorplan pin-access
 
 # shift patterns through every scan chain of the final netlist
 scan-shift:
@@ -39,3 +39,18 @@ final-floorplan:
 	@mkdir -p build
 	set -o pipefail; CHECK_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(PLACED_FLOORPLAN_ODB) CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/final_floorplan.log
+
+# pin access alone on the placed database, before any detailed route
+PLACED_DP_ODB := $(OWN_CHECKS_RESULTS)/3_place.odb
+
+pin-access:
+	@test -f $(PLACED_DP_ODB) || { echo "pin-access: FAIL, no placed database $(PLACED_DP_ODB) (run make place first)"; exit 1; }
+	@mkdir -p build
+	set -o pipefail; PIN_ACCESS_ODB=$(PLACED_DP_ODB) openroad -exit -no_init -no_splash -threads 4 scripts/pin_access.tcl 2>&1 \
+		| tee build/pin_access.log
+	@grep -q "Complete pin access" build/pin_access.log || { echo "pin-access: FAIL, pin access did not complete"; exit 1; }
+	@for count in stdCellPinNoAp macroNoAp; do \
+		line=$$(grep "^#$$count " build/pin_access.log) || { echo "pin-access: FAIL, no #$$count line"; exit 1; }; \
+		echo "$$line" | grep -Eq "= +0$$" || { echo "pin-access: FAIL, $$line"; exit 1; }; \
+	done
+	@echo "pin-access: PASS, every standard cell and macro pin has an access point"
