@@ -85,17 +85,17 @@ The placed database of run 12 with M4 obstructed over the whole
    make: *** [scripts/own_checks.mk:49: pin-access] Error 1
 
 A first bad input, routing obstructions on M2 to M7 over the pin edge of
-``u_lb_grid0``, did not fail it: the pin access step takes no notice of
-routing obstructions, so the check cannot show a pin blocked that way.
+``u_lb_grid0``, did not fail it. The pin access step found access points on
+those pins all the same, so the check does not show a pin blocked that way.
 
 ``make power-sources``
 ----------------------
 
 A copy of the sign-off configuration with the first VDD feed point moved
-from x = 6.700 to 6.900 um::
+from x = 6.700 to 6.900 um (``POWER_SOURCES_CONFIG=build/bad_sources.toml``)::
 
    Files - and build/power_sources.toml differ
-   power-sources: FAIL, [power.sources] in /tmp/bad_sources.toml differs from build/power_sources.toml
+   power-sources: FAIL, [power.sources] in build/bad_sources.toml differs from build/power_sources.toml
    make: *** [Makefile:153: power-sources] Error 1
 
 ``scripts/scan_shift/run.sh``
