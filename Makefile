@@ -160,6 +160,7 @@ flow-ci: global-place
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory power-sources
+	$(MAKE) --no-print-directory power-sources POWER_SOURCES_CONFIG=signoff/guillemot_rpe_eco.toml
 
 # ---------------------------------------------------------------------------
 # Verification

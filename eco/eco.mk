@@ -65,3 +65,47 @@ eco-synth: eco-sources macro-abstracts
 		WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco \
 		VERILOG_FILES="$$(LC_ALL=C ls -d $(CURDIR)/$(ECO_DIR)/rtl/*.sv | tr "\n" " ")" \
 		DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+# ---------------------------------------------------------------------------
+# Layout ECO on the routed base database
+# ---------------------------------------------------------------------------
+
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+ECO_RESULTS := $(ECO_FLOW_WORK)/results/asap7/guillemot_rpe/eco
+ECO_NETLIST ?= $(ECO_RESULTS)/1_2_yosys.v
+ECO_THREADS ?= 8
+
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: eco-layout redo-eco-layout eco-signoff
+
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory redo-eco-layout
+
+# Patch, place and route the base layout, then write the final views with
+# the flow's own finishing steps
+redo-eco-layout:
+	@for file in $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_NETLIST); do \
+		test -f $$file || { echo "eco-layout: FAIL, no $$file"; exit 1; }; \
+	done
+	@echo "eco-layout: patching $(ECO_BASE_RESULTS)/6_final.odb on $(ECO_THREADS) threads"
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) ECO_THREADS=$(ECO_THREADS) \
+		ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
+		ECO_BASE_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO_NETLIST) \
+		RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout run
+	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+	@echo "eco-layout: wrote $(ECO_RESULTS)/6_final.odb and 6_final.gds"
+
+# Sign off the ECO revision, then run the own checks on its layout and
+# the four-state check on its RTL
+ECO_SIGNOFF_CONFIG := signoff/guillemot_rpe_eco.toml
+
+eco-signoff:
+	@echo "eco-signoff: running every check on the ECO layout"
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out build/signoff/eco; status=$$?; \
+		$(MAKE) --no-print-directory -k OWN_CHECKS_RESULTS=$(ECO_RESULTS) \
+			PLACED_FLOORPLAN_ODB=$(ECO_BASE_RESULTS)/2_floorplan.odb \
+			scan-shift vt-share final-clock-report final-floorplan || status=1; \
+		XPROP_RTL=$(CURDIR)/$(ECO_DIR)/rtl XPROP_BUILD=$(CURDIR)/build/eco_xprop bash tests/xprop/run.sh || status=1; \
+		exit $$status
