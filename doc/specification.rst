@@ -420,12 +420,33 @@ Clock tree
 ----------
 
 The ``clk`` tree starts at the north pin in the middle of the strip and runs a
-balanced trunk along the core's length. The SRAM clock pins are taken off the
-macro tree and hung on the register tree, about 40 ps ahead of the registers
-that feed them, so that the macros' hold (50 ps, 55 ps with the 10 % derate of
-typical-only views) is met with at most one delay cell per input. The targets
-are 30 ps of skew at the port registers and about 300 ps of insertion at the
-slow corner. The ``ring_clk`` tree is local to the east end.
+balanced H-tree along the core's length, four levels of BUFx12 (LVT) over
+about 200 clusters of registers, with two more levels below each clock gate.
+The clock wires are estimated on M5 for the tree build. The targets are 30 ps
+of skew at the port registers, and an insertion of about 335 ps at the slow
+corner. The first plan put the insertion at about 300 ps. The routed layouts
+of run 11 gave 334 ps on average. The tree's longest branches run about
+180 um along the 5:1 strip from the pin in its middle, against about 160 um
+to the far corner of a square core of the same area, and the extra wire and
+buffer delay of those branches is what the first figure left out. The
+insertion sets no budget of the SoC, because the port delays count from the
+mean arrival at the port registers.
+
+The SRAM clock pins are taken off the macro tree, which would clock them well
+ahead of the registers, and are hung on the register tree after it is built.
+Each SRAM gets a clock buffer of its own beside its clock pins, driven from
+the tree net whose arrival comes closest to 40 ps ahead of the registers
+around the SRAM. Only the east end reaches that lead: at the tree build of
+run 13 the fakerams and the heat buffer arrived 20 to 41 ps ahead of their
+registers. The west end holds the tree's latest branches, and no tree net
+within 80 um of the pyramid and grid buffers arrives early enough, so those
+regfiles arrived 8 to 32 ps after their registers. A tap higher in the tree
+would need a branch of its own across more than 100 um of the strip, whose
+delay takes the lead back. The plan therefore asks for no lead at the west
+end. The macros' hold (50 ps, 55 ps with the 10 % derate of typical-only
+views) is met by the flow's hold repair instead, and the clock report gives
+the hold buffers in front of the SRAM inputs and the worst hold slack there.
+The ``ring_clk`` tree is local to the east end.
 
 Budgets
 -------
