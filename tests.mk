@@ -30,8 +30,11 @@ placed-timing:
 		CHECK_ODB=$(PLACED_ODB) run
 
 # the whole sign-off: rebuild to GDS, run the command, then the own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	@echo "signoff: running every check on the final layout"
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; \
 		$(MAKE) --no-print-directory -k xprop scan-shift vt-share final-clock-report final-floorplan || status=1; \
 		exit $$status
