@@ -35,6 +35,6 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	@echo "signoff: running every check on the final layout"
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full; status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
 		$(MAKE) --no-print-directory -k xprop scan-shift vt-share final-clock-report final-floorplan || status=1; \
 		exit $$status

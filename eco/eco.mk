@@ -103,7 +103,7 @@ ECO_SIGNOFF_CONFIG := signoff/guillemot_rpe_eco.toml
 
 eco-signoff:
 	@echo "eco-signoff: running every check on the ECO layout"
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out build/signoff/eco; status=$$?; \
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eco || status=$$?; \
 		$(MAKE) --no-print-directory -k OWN_CHECKS_RESULTS=$(ECO_RESULTS) \
 			PLACED_FLOORPLAN_ODB=$(ECO_BASE_RESULTS)/2_floorplan.odb \
 			scan-shift vt-share final-clock-report final-floorplan || status=1; \

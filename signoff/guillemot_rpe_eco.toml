@@ -114,8 +114,8 @@ reason = "frame count in Gray code, one bit changes per frame, each bit through 
 # Weight FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_weight_fifo.write_gray", "u_weight_fifo.read_gray", "u_weight_fifo.read_bin[2]"]
-reason = "FIFO pointers in Gray code, each bit through a two-flop synchronizer in the other domain; the read pointer's Gray top bit equals its binary one, and synthesis keeps only read_bin[2]"
+from = ["u_weight_fifo.write_gray", "u_weight_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, each bit through a two-flop synchronizer in the other domain; the read pointer's Gray top bit equals its binary one, and synthesis keeps one flop for both, read_gray[2]"
 
 [[crossing]]
 scheme = "qualified"
