@@ -36,10 +36,13 @@ north and south edges, so that each strap is fed at both ends. The block's
 static IR drop of 2 % (12.6 mV at 0.63 V) is its own share, measured from
 those strap ends, and the SoC's drop up to them is the SoC's budget.
 
-The block draws about 37.7 mW on the workload at the slow corner, about
-60 mA a rail. On average each of the 118 strap ends of a rail carries about
-0.5 mA, and the straps at the west end, where six regfiles and the pyramid
-sit, carry about twice that.
+The block draws 37.8 mW on the workload at the slow corner (run 13's
+sign-off), 60 mA a rail. Spread over the 118 strap ends of a rail, that is
+0.51 mA an end on average. The west end, where six regfiles and the pyramid
+sit, draws about twice the average power for its length, so its strap ends
+carry about 1 mA each. These currents are derived from the power, not read
+from the solver. With the block's own supply points fixed there, the static
+drop inside the block was 0.69 % on VDD and 0.76 % on VSS (run 13).
 
 The memories draw the specification's power in this figure (4, 3, 2.5 and
 1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and 64 x 64 macros). Sign-off

@@ -423,14 +423,11 @@ The ``clk`` tree starts at the north pin in the middle of the strip and runs a
 balanced H-tree along the core's length, four levels of BUFx12 (LVT) over
 about 200 clusters of registers, with two more levels below each clock gate.
 The clock wires are estimated on M5 for the tree build. The targets are 30 ps
-of skew at the port registers, and an insertion of about 335 ps at the slow
-corner. The first plan put the insertion at about 300 ps. The routed layouts
-of run 11 gave 334 ps on average. The tree's longest branches run about
-180 um along the 5:1 strip from the pin in its middle, against about 160 um
-to the far corner of a square core of the same area, and the extra wire and
-buffer delay of those branches is what the first figure left out. The
-insertion sets no budget of the SoC, because the port delays count from the
-mean arrival at the port registers.
+of skew at the port registers and about 300 ps of insertion at the slow
+corner. Run 11 gave 334 ps on average, and run 13 gave 312 ps (286 to 351
+ps over the registers) and
+12 ps of skew at the port registers. The insertion sets no budget of the SoC,
+because the port delays count from the mean arrival at the port registers.
 
 The SRAM clock pins are taken off the macro tree, which would clock them well
 ahead of the registers, and are hung on the register tree after it is built.
@@ -446,6 +443,10 @@ delay takes the lead back. The plan therefore asks for no lead at the west
 end. The macros' hold (50 ps, 55 ps with the 10 % derate of typical-only
 views) is met by the flow's hold repair instead, and the clock report gives
 the hold buffers in front of the SRAM inputs and the worst hold slack there.
+On run 13's routed layout the SRAM clock pins arrived 31 ps ahead to 45 ps
+after the mean of all registers at SS, the west-end regfiles latest, and 334
+hold buffers stood in front of 312 of the 1,422 SRAM inputs, with a worst
+hold slack of 14.2 ps there.
 The ``ring_clk`` tree is local to the east end.
 
 Budgets

@@ -25,4 +25,6 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 09     trial    sign-off, no wires     n/a       n/a       n/a       n/a       136    n/a         ``09_trial_signoff.rst``
 10     7532c1f  detailed route failed  +0.01     0         > 15      0         5,017  n/a         ``10_route.rst``
 11     eb72c1c  GDS and sign-off       +18.4     0         +1.2      0         4,808  13,962      ``11_route.rst``
+12     trial    global route           +0.005    0         > 15      0         n/a    n/a         ``12_trial_closure_floorplan.rst``
+13     25edf29  GDS and sign-off       +15.4     0         +17.6     0         0      14,335      ``13_closure.rst``
 =====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================

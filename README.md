@@ -11,43 +11,47 @@ weights. The block is about 50,000 cells and 11 SRAM macros in ASAP7 at
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed layout of run 11 (see `runs/`), west end on the
-left: pyramid buffers, grid buffers, feature banks, weight banks around the
-array, heatmap buffer, with the M9 supply straps across the strip. The pixel
-pins are on the north edge, the candidate pins on the south edge and the ring
-pins on the east edge.
+The picture is the routed layout of run 13 (see `runs/`), west end on the
+left, drawn without the M8 and M9 power straps that cover the whole strip:
+the pyramid buffers and the two upright grid-buffer columns, the feature
+banks, the weight banks around the array, and the upright heatmap buffer at
+the south edge. The full-height M7 straps and the M6 straps of the power grid
+run across it. The pixel pins are on the north edge, the candidate pins on
+the south edge and the ring pins on the east edge.
 
 ## Status
 
-The design is **not signed off**. Run 11 took the full-size design from a
-clean checkout to a routed GDS, and `signoff run` judged every group on it.
-Timing, clocks, power, function, equivalence and the DRC deck pass. Three
-misses stand in `signoff/pending`: 4,808 routing markers and 2 shorts, all in
-the pin rows of the five 64x64 regfiles that lie on their side, and a static
-IR drop of 12.5 % against 2 %. The project's own checks pass on the final
-layout. The RTL is frozen (below).
+The base revision is **signed off**. Run 13 built commit 25edf29 from a clean
+clone to a routed GDS, and `make signoff` on that build from a checkout of
+commit c8893a8 (no file that the flow reads changed in between) printed
+`SIGNOFF PASS guillemot_rpe: 28 passed`, with every own check passing. The
+figures are in `runs/signoff.csv`. `signoff/pending` is empty. The rounding
+ECO of the next revision has its patches, bench and layout stage, but no
+signed-off layout yet.
 
 | Target (the specification's) | Measured | Run (commit) | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +18.4 ps, sign-off on the extracted layout | 11 (eb72c1c) | met |
-| Hold at SS and FF, 8 ps uncertainty | hold WNS +1.2 ps, sign-off | 11 (eb72c1c) | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass | 11 (eb72c1c) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass | 11 (eb72c1c) | met |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 16.5 ps at SS; insertion 334 ps on average (292 to 373), `scripts/clock_report.tcl` | 11 (eb72c1c) | skew met; insertion 11 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal | 11 (eb72c1c) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,513 cells synthesized, 57,621 placed at the end | 11 (eb72c1c) | met |
-| Outline 5:1 at 52 % starting utilization | die 359.10 x 71.82 um, core 353.70 x 70.74 um, 51.6 % at the floorplan | 11 (eb72c1c) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout | 11 (eb72c1c) | met |
-| Signal routing on M1 to M7 | every net routed on M2 to M7; 4,808 rule markers and 2 shorts at the 64x64 regfiles' pins | 11 (eb72c1c) | missed |
-| Static IR drop within 2 % per rail | 12.45 % (VDD) and 12.47 % (VSS), worst at `u_lb_grid0`, at 87.6 mW | 11 (eb72c1c) | missed |
-| SLVT at most 28 % of cells | 2.1 % of 57,621 cells, `scripts/vt_share.tcl` | 11 (eb72c1c) | met |
-| Full scan, 8 chains, clock gating | 9,009 scan flops in 8 chains that shift on the final netlist, 66 clock gates | 11 (eb72c1c) | met |
-| Bench, coverage, mutants | bench 16 of 16; coverage and mutants pass | 11 (eb72c1c) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS finds the 2 shorts | 11 (eb72c1c) | LVS missed |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout | 13 (25edf29) | met |
+| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps, sign-off | 13 (25edf29) | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass | 13 (25edf29) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass | 13 (25edf29) | met |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` | 13 (25edf29) | skew met; insertion 4 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal | 13 (25edf29) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,432 cells synthesized, 62,791 placed at the end | 13 (25edf29) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan | 13 (25edf29) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout | 13 (25edf29) | met |
+| Signal routing on M1 to M7 | every net routed on M2 to M7, 0 router markers after 7 passes, sign-off's routing check passes | 13 (25edf29) | met |
+| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap; 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (a margin figure) | 13 (25edf29) | met |
+| SLVT at most 28 % of cells | 2.0 % of 62,791 cells, `scripts/vt_share.tcl` | 13 (25edf29) | met |
+| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates | 13 (25edf29) | met |
+| Bench, coverage, mutants | bench 16 of 16; coverage 100 % of lines and branches; mutants pass | 13 (25edf29) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean | 13 (25edf29) | met |
 
 Each run is listed in `runs/runs.rst` with its commit, and sign-off's main
 figures are in `runs/signoff.csv`. Figures that touch the SRAM macros are
-estimates, because their views are typical-only placeholders.
+estimates, because their views are typical-only placeholders, and sign-off
+counts each macro at the specification's power through run-time copies of
+those views without their power tables (`flow/macro_views.tcl`).
 
 ## RTL freeze
 
@@ -100,8 +104,10 @@ the four-state reset check, runs `signoff` on the design description, the
 testbench, coverage and the mutants, takes the design through synthesis, floorplan and
 global placement, checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, runs
-`signoff --early` on it, and holds it to the floorplan and scan plan. The flow
-runs with 8 threads.
+`signoff --early` on it, holds it to the floorplan and scan plan, and checks
+that sign-off's supply feed points match the M9 straps of the floorplan
+(`make power-sources`, for both configurations). The flow runs with 8
+threads.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (each restarts from the previous stage's database), `make redo-cts` and the
@@ -114,8 +120,17 @@ sign-off command and then the project's own checks on the final layout: the
 four-state reset check, the scan shift through every chain, the
 threshold-flavour share, insertion and port-register skew at SS, TT and FF,
 and the floorplan check (utilization, macros, pin sides, aspect, routing
-layers, scan chains). `make signoff` takes about four hours on eight
-threads, most of it in detailed routing. The SDC sets no slew limit on clock
+layers, M7 power share, scan chains). `make signoff SIGNOFF_FLAGS=--record`
+also writes the figures to `runs/signoff.csv`. `make signoff` takes about
+four hours on eight threads, most of it in detailed routing. `make
+pin-access` runs the router's pin access alone on the placed database and
+fails on any pin without an access point.
+
+The rounding ECO is built from patches in `eco/`: `make eco-sources` applies
+them to a copy of the sources in `build/eco`, `make eco-synth` synthesizes
+it, `make eco-layout` patches the base revision's final layout, and `make
+eco-signoff` signs it off with `signoff/guillemot_rpe_eco.toml` and runs the
+own checks on it. The SDC sets no slew limit on clock
 paths, so the project needs no clock-slew check of its own; sign-off's clocks
 check holds clock-pin slew to 60 ps.
 
