@@ -89,25 +89,52 @@ redo-detail-route:
 redo-finish:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
-# Hand-off views of the final layout: GDS, LEF abstract, Liberty at each
-# corner (a session each), netlist, SPEF and SDC
+# Hand-off views of each revision's final layout: GDS, LEF abstract,
+# Liberty at the slow and fast corners (a session each), netlist, SPEF, and
+# an SDC for each mode written from the final layout (a session each)
 VIEWS_DIR := $(CURDIR)/build/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
 
-.PHONY: views
+.PHONY: views base-views eco-views revision-views
 
-views: finish
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_views.sdc
-	for corner in slow fast; do \
-		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+views: base-views eco-views
+
+base-views: finish
+	$(MAKE) --no-print-directory revision-views REVISION=base VIEWS_WORK=$(FLOW_WORK) VIEWS_RESULTS=$(FLOW_RESULTS)
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory revision-views REVISION=eco VIEWS_WORK=$(ECO_FLOW_WORK) VIEWS_RESULTS=$(ECO_RESULTS)
+
+VIEWS_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(VIEWS_WORK) FLOW_VARIANT=$(REVISION) DONT_USE_CELLS="$(DONT_USE)"
+
+revision-views:
+	@test -n "$(REVISION)" -a -n "$(VIEWS_RESULTS)" || { echo "views: FAIL, give REVISION and VIEWS_RESULTS"; exit 1; }
+	@for file in 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds; do \
+		test -f $(VIEWS_RESULTS)/$$file || { echo "views: FAIL, no $(VIEWS_RESULTS)/$$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR)/$(REVISION)
+	mkdir -p $(VIEWS_DIR)/$(REVISION)
+	sed '/set_driving_cell/d' $(VIEWS_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEWS_ORFS) CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR)/$(REVISION) \
 			RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/guillemot_rpe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/guillemot_rpe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/guillemot_rpe.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/guillemot_rpe.sdc
-	ls -l $(VIEWS_DIR)
+	for mode in $(VIEW_MODES); do \
+		$(VIEWS_ORFS) CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)/$(REVISION) VIEW_MODE=$$mode \
+			CONSTRAINTS_DIR=$(CURDIR)/constraints VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc \
+			RUN_SCRIPT=$(CURDIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run; \
+	done
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.spef
+	@for file in guillemot_rpe.lef guillemot_rpe.gds guillemot_rpe.v guillemot_rpe.spef \
+		$(foreach corner,$(VIEW_CORNERS),guillemot_rpe_$(corner).lib) $(foreach mode,$(VIEW_MODES),guillemot_rpe_$(mode).sdc); do \
+		test -s $(VIEWS_DIR)/$(REVISION)/$$file || { echo "views: FAIL, $(REVISION) has no $$file"; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)/$(REVISION)
+	@echo "views: PASS, every view of the $(REVISION) revision written to $(VIEWS_DIR)/$(REVISION)"
 
 # Insertion and port-register skew of the built tree at SS, TT and FF
 clock-report:

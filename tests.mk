@@ -29,12 +29,21 @@ placed-timing:
 		RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 		CHECK_ODB=$(PLACED_ODB) run
 
-# the whole sign-off: rebuild to GDS, run the command, then the own checks
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# the whole sign-off of both revisions: rebuild the base to GDS and the ECO
+# on it, then run the command and the own checks on each
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: finish
-	@echo "signoff: running every check on the final layout"
+.PHONY: base-signoff
+
+signoff: finish eco-final
+	status=0; $(MAKE) --no-print-directory base-signoff || status=1; \
+		$(MAKE) --no-print-directory eco-signoff || status=1; \
+		if [ $$status -eq 0 ]; then echo "signoff: both revisions pass"; else echo "signoff: FAIL, see the lines above"; fi; \
+		exit $$status
+
+base-signoff:
+	@echo "signoff: running every check on the base revision's final layout"
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
 		$(MAKE) --no-print-directory -k xprop scan-shift vt-share final-clock-report final-floorplan || status=1; \
 		exit $$status

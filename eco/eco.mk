@@ -73,27 +73,46 @@ eco-synth: eco-sources macro-abstracts
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 ECO_RESULTS := $(ECO_FLOW_WORK)/results/asap7/guillemot_rpe/eco
 ECO_NETLIST ?= $(ECO_RESULTS)/1_2_yosys.v
-ECO_THREADS ?= 8
+ECO_THREADS ?= 12
 
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco-layout redo-eco-layout eco-signoff
+.PHONY: eco-layout redo-eco-layout redo-eco-route eco-final eco-signoff
 
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory redo-eco-layout
 
+# The ECO's final layout, made again when the base layout or the ECO's
+# patches and scripts are newer than it
+ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_route.tcl eco/netlist_compare.tcl
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_INPUTS)
+	$(MAKE) --no-print-directory eco-layout
+
 # Patch, place and route the base layout, then write the final views with
-# the flow's own finishing steps
+# the flow's own finishing steps. The first half (eco_layout.tcl) writes
+# eco_grt.odb; redo-eco-route starts again from there.
+ECO_RUN_VARS = NUM_CORES=$(ECO_THREADS) ECO_THREADS=$(ECO_THREADS) \
+	ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
+	ECO_BASE_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO_NETLIST)
+
 redo-eco-layout:
 	@for file in $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_RESULTS)/1_2_yosys.v $(ECO_NETLIST); do \
 		test -f $$file || { echo "eco-layout: FAIL, no $$file"; exit 1; }; \
 	done
 	@echo "eco-layout: patching $(ECO_BASE_RESULTS)/6_final.odb on $(ECO_THREADS) threads"
-	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) ECO_THREADS=$(ECO_THREADS) \
-		ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
-		ECO_BASE_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO_NETLIST) \
-		RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout run
+	rm -f $(ECO_RESULTS)/eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout run
+	$(MAKE) --no-print-directory redo-eco-route
+
+redo-eco-route:
+	@test -f $(ECO_RESULTS)/eco_grt.odb || { echo "eco-layout: FAIL, no $(ECO_RESULTS)/eco_grt.odb (run make eco-layout)"; exit 1; }
+	@echo "eco-layout: routing $(ECO_RESULTS)/eco_grt.odb on $(ECO_THREADS) threads"
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 	@echo "eco-layout: wrote $(ECO_RESULTS)/6_final.odb and 6_final.gds"
 
@@ -104,7 +123,7 @@ ECO_SIGNOFF_CONFIG := signoff/guillemot_rpe_eco.toml
 eco-signoff:
 	@echo "eco-signoff: running every check on the ECO layout"
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/eco || status=$$?; \
-		$(MAKE) --no-print-directory -k OWN_CHECKS_RESULTS=$(ECO_RESULTS) \
+		$(MAKE) --no-print-directory -k OWN_CHECKS_RESULTS=$(ECO_RESULTS) OWN_CHECKS_OUT=build/eco_checks \
 			PLACED_FLOORPLAN_ODB=$(ECO_BASE_RESULTS)/2_floorplan.odb \
 			scan-shift vt-share final-clock-report final-floorplan || status=1; \
 		XPROP_RTL=$(CURDIR)/$(ECO_DIR)/rtl XPROP_BUILD=$(CURDIR)/build/eco_xprop bash tests/xprop/run.sh || status=1; \

@@ -997,49 +997,3 @@ if {[llength $failed] > 0} {
   utl::error FLW 962 "eco: timing repair changed the function at [lrange $failed 0 9]"
 }
 write_db $::env(RESULTS_DIR)/eco_grt.odb
-
-# Route in detail
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# Fill the rows again
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Count the changes against the start
-set counts [dict create added 0 moved 0 removed 0 resized 0]
-set seen {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
-  if {[string match FILLER* [[$inst getMaster] getName]]} continue
-  dict set seen $name 1
-  if {![info exists start_place($name)]} {
-    dict incr counts added
-    continue
-  }
-  lassign $start_place($name) master x y
-  if {$master ne [[$inst getMaster] getName]} {
-    dict incr counts resized
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    dict incr counts moved
-  }
-}
-foreach name [array names start_place] {
-  if {![dict exists $seen $name] && ![string match FILLER* [lindex $start_place($name) 0]] && ![string match TAPCELL* [lindex $start_place($name) 0]]} {
-    dict incr counts removed
-  }
-}
-set report [open $::env(REPORTS_DIR)/eco_cells.txt w]
-dict for {what count} $counts {
-  puts "eco: cells $what $count"
-  puts $report "$what $count"
-}
-close $report
-
-# Write the filled layout for the flow's final report and GDS
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

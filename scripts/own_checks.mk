@@ -7,38 +7,41 @@ FINAL_ODB := $(OWN_CHECKS_RESULTS)/6_final.odb
 FINAL_SPEF := $(OWN_CHECKS_RESULTS)/6_final.spef
 PLACED_FLOORPLAN_ODB := $(OWN_CHECKS_RESULTS)/2_floorplan.odb
 
+# Folder for the checks' logs; the ECO revision's checks write to their own
+OWN_CHECKS_OUT ?= build
+
 .PHONY: scan-shift vt-share final-clock-report final-floorplan pin-access
 
 # shift patterns through every scan chain of the final netlist
 scan-shift:
 	@test -f $(FINAL_NETLIST) || { echo "scan-shift: FAIL, no final netlist $(FINAL_NETLIST) (run make finish first)"; exit 1; }
 	@echo "scan-shift: tracing and simulating the chains of $(notdir $(FINAL_NETLIST))"
-	@mkdir -p build
-	set -o pipefail; bash scripts/scan_shift/run.sh $(FINAL_NETLIST) build/scan_shift 2>&1 | tee build/scan_shift_run.log
+	@mkdir -p $(OWN_CHECKS_OUT)
+	set -o pipefail; bash scripts/scan_shift/run.sh $(FINAL_NETLIST) $(OWN_CHECKS_OUT)/scan_shift 2>&1 | tee $(OWN_CHECKS_OUT)/scan_shift_run.log
 	@echo "scan-shift: PASS"
 
 # count cells by threshold flavour on the final database
 vt-share:
 	@test -f $(FINAL_ODB) || { echo "vt-share: FAIL, no final database $(FINAL_ODB) (run make finish first)"; exit 1; }
 	@echo "vt-share: counting cells by threshold flavour in $(notdir $(FINAL_ODB))"
-	@mkdir -p build
+	@mkdir -p $(OWN_CHECKS_OUT)
 	set -o pipefail; VT_SHARE_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/vt_share.tcl 2>&1 \
-		| tee build/vt_share.log
+		| tee $(OWN_CHECKS_OUT)/vt_share.log
 	@echo "vt-share: PASS"
 
 # insertion and port-register skew at SS, TT and FF on the routed layout
 final-clock-report:
 	@test -f $(FINAL_ODB) -a -f $(FINAL_SPEF) || { echo "final-clock-report: FAIL, no final database or SPEF (run make finish first)"; exit 1; }
-	@mkdir -p build
+	@mkdir -p $(OWN_CHECKS_OUT)
 	set -o pipefail; CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) \
-		openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl 2>&1 | tee build/final_clock_report.log
+		openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl 2>&1 | tee $(OWN_CHECKS_OUT)/final_clock_report.log
 
 # utilization, macros, pin sides, aspect and scan plan on the routed layout
 final-floorplan:
 	@test -f $(FINAL_ODB) || { echo "final-floorplan: FAIL, no final database $(FINAL_ODB) (run make finish first)"; exit 1; }
-	@mkdir -p build
+	@mkdir -p $(OWN_CHECKS_OUT)
 	set -o pipefail; CHECK_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(PLACED_FLOORPLAN_ODB) CHECK_CONFIG=flow/config.mk \
-		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee build/final_floorplan.log
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(OWN_CHECKS_OUT)/final_floorplan.log
 
 # pin access alone on the placed database, before any detailed route
 PLACED_DP_ODB := $(OWN_CHECKS_RESULTS)/3_place.odb

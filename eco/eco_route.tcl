@@ -1,0 +1,82 @@
+# Rounding ECO on the routed base layout: detailed route, fill and count
+
+# The second half of the ECO stage. It starts from eco_grt.odb, which
+# eco/eco_layout.tcl writes once the new cells are placed, repaired and
+# routed globally, so that a change here reruns only this half. Nets whose
+# wires the first half kept are routed already; the router's first passes
+# route only the nets without wires and leave the others in place.
+source $::env(SCRIPTS_DIR)/util.tcl
+set_thread_count $::env(ECO_THREADS)
+
+read_db $::env(RESULTS_DIR)/eco_grt.odb
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route in detail"
+
+# Route in detail
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set markers 0
+set drc_report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $drc_report
+puts "eco: $markers router markers after detailed routing"
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Count the changes against the base layout, read into a database of its own
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE_ODB)
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  set start_place([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+odb::dbDatabase_destroy $base_db
+set counts [dict create added 0 moved 0 removed 0 resized 0]
+set seen {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  dict set seen $name 1
+  if {![info exists start_place($name)]} {
+    dict incr counts added
+    continue
+  }
+  lassign $start_place($name) master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    dict incr counts resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    dict incr counts moved
+  }
+}
+foreach name [array names start_place] {
+  if {![dict exists $seen $name] && ![string match FILLER* [lindex $start_place($name) 0]] && ![string match TAPCELL* [lindex $start_place($name) 0]]} {
+    dict incr counts removed
+  }
+}
+set report [open $::env(REPORTS_DIR)/eco_cells.txt w]
+dict for {what count} $counts {
+  puts "eco: cells $what $count"
+  puts $report "$what $count"
+}
+close $report
+
+# Write the filled layout for the flow's final report and GDS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
