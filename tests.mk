@@ -29,15 +29,23 @@ placed-timing:
 		RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 		CHECK_ODB=$(PLACED_ODB) run
 
-# the whole sign-off of both revisions: rebuild the base to GDS and the ECO
-# on it, then run the command and the own checks on each
+# the whole sign-off of both revisions: rebuild the base to GDS, then sign
+# off the base (in the background, log in build/base_signoff.log) while the
+# ECO stage patches and routes it, then sign off the ECO revision; each
+# revision gets the command and the own checks
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 .PHONY: base-signoff
 
-signoff: finish eco-final
-	status=0; $(MAKE) --no-print-directory base-signoff || status=1; \
+signoff: finish
+	@mkdir -p build
+	status=0; \
+		echo "signoff: signing off the base revision in the background (build/base_signoff.log)"; \
+		$(MAKE) --no-print-directory base-signoff > build/base_signoff.log 2>&1 & base_pid=$$!; \
+		$(MAKE) --no-print-directory eco-final || status=1; \
+		wait $$base_pid || status=1; \
+		cat build/base_signoff.log; \
 		$(MAKE) --no-print-directory eco-signoff || status=1; \
 		if [ $$status -eq 0 ]; then echo "signoff: both revisions pass"; else echo "signoff: FAIL, see the lines above"; fi; \
 		exit $$status

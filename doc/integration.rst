@@ -2,8 +2,28 @@ Guillemot-RPE integration notes
 ===============================
 
 Guillemot-RPE is delivered as one flat hard block with its GDS, LEF abstract,
-Liberty views, netlist, SPEF and SDC. This note tells you how to connect it in
-the reader SoC. The ports and registers are defined in the interface document.
+Liberty views, netlist, SPEF and an SDC for each mode. This note tells you how
+to connect it in the reader SoC. The ports and registers are defined in the
+interface document.
+
+Revisions
+---------
+
+The block comes in two revisions. The base revision truncates at each
+requantization. The ECO revision adds rounding to nearest, turned on by bit
+31 of ``FRAME_SHAPE`` and off after the ring reset, and with the bit clear it
+gives exactly the base revision's outputs. The ECO revision was made on the
+base revision's routed layout: the outline, the pins, the supply straps, the
+macros and the clock tree are the same, so the two revisions are
+interchangeable in the SoC's floorplan, and only their GDS, netlist, SPEF and
+Liberty views differ. Each revision has its own set of views (see
+`Hand-off views`_); do not mix them.
+
+The revisions return the same ``ID``. Software tells them apart by writing
+``FRAME_SHAPE`` with bit 31 set while the engine is stopped and reading it
+back: the base revision returns 0 in bit 31 and the ECO revision 1 (interface
+document, "ECO revision", "Telling the revisions apart"). In the layout, the
+ECO revision has the flop ``u_registers.cfg_round``, which the base lacks.
 
 Placement
 ---------
@@ -21,8 +41,16 @@ Pins                            Edge
 ``scan_*``                      west
 ==============================  ===================================
 
-The block is wired on M1 to M7 for signals, and its power grid takes most of
-M8 and M9 over the whole strip, so nothing of the SoC may be routed over it.
+Routing over the block
+----------------------
+
+The block is wired on M1 to M7 for signals, and its power grid takes M7, M8
+and M9 over the whole strip: 2.0 um M9 straps and 1.6 um M8 straps, each
+rail every 6.0 um, and full-height 0.544 um M7 straps, each rail every 4.8 um
+(``flow/pdn.tcl``). Nothing of the SoC may be routed over the block, on any layer. The
+SoC's M9 supply straps continue the block's straps at its north and south
+edges (see `Supply`_), and SoC signals go round the strip. The same holds for
+both revisions.
 
 Supply
 ------
@@ -61,6 +89,26 @@ obstruction and the supply strips stopping 0.1 um short of the pin edge, as
 the platform's regfile abstracts have them (``flow/macro_abstracts.tcl``).
 The production memories' abstracts must leave the same strip clear on M4, or
 the pin access of those four macros must be checked again.
+
+Estimates
+---------
+
+The memories inside are the platform's placeholder macros. Every figure that
+depends on them is an estimate until the production memories' views replace
+them, in both revisions:
+
+- Timing. The placeholders have typical timing only. The constraints derate
+  their cell delays by 10 % (0.90 early, 1.10 late) at every corner, and the
+  block's Liberty views carry that estimate on every path through a memory.
+  Setup at the memories' address and data inputs and hold behind their
+  outputs must be checked again with the production views.
+- Clock. The memories' clock pins load the register tree as the placeholders'
+  pins do; a different pin capacitance moves their arrival, and with it the
+  hold buffers in front of their inputs.
+- Power and IR drop. The memories count at the specification's power (see
+  `Supply`_), not at a characterized figure.
+- Pin access. The abstracts are the placeholders', with the clear strip
+  described under `Memory abstracts`_.
 
 Clocks
 ------

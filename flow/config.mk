@@ -8,7 +8,9 @@ export DESIGN_NAME = guillemot_rpe
 export DESIGN_NICKNAME = guillemot_rpe
 export PLATFORM = asap7
 export FLOW_VARIANT = base
-export NUM_CORES = 8
+# Every stage runs on 12 threads, pinned, since the router's result depends
+# on the count. The ECO stage runs after the base, never beside it.
+export NUM_CORES = 12
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
