@@ -96,7 +96,7 @@ VIEWS_DIR := $(CURDIR)/build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 
-.PHONY: views base-views eco-views revision-views
+.PHONY: views base-views eco-views revision-views views-check
 
 views: base-views eco-views
 
@@ -129,12 +129,17 @@ revision-views:
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.spef
+	$(MAKE) --no-print-directory views-check REVISION=$(REVISION)
+
+# Every view of one revision is there and not empty
+views-check:
+	@test -n "$(REVISION)" || { echo "views: FAIL, give REVISION"; exit 1; }
 	@for file in guillemot_rpe.lef guillemot_rpe.gds guillemot_rpe.v guillemot_rpe.spef \
 		$(foreach corner,$(VIEW_CORNERS),guillemot_rpe_$(corner).lib) $(foreach mode,$(VIEW_MODES),guillemot_rpe_$(mode).sdc); do \
-		test -s $(VIEWS_DIR)/$(REVISION)/$$file || { echo "views: FAIL, $(REVISION) has no $$file"; exit 1; }; \
+		test -s $(VIEWS_DIR)/$(REVISION)/$$file || { echo "views: FAIL, $(REVISION) has no $$file, or it is empty"; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR)/$(REVISION)
-	@echo "views: PASS, every view of the $(REVISION) revision written to $(VIEWS_DIR)/$(REVISION)"
+	@echo "views: PASS, every view of the $(REVISION) revision is in $(VIEWS_DIR)/$(REVISION)"
 
 # Insertion and port-register skew of the built tree at SS, TT and FF
 clock-report:

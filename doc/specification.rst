@@ -538,6 +538,15 @@ File or target                        Use
                                       ``build/eco_flow``
 ``make eco-patch``                    regenerates one patch from the edited copy, for example
                                       ``make eco-patch AREA=rtl NAME=rtl``
+``make eco-layout``                   the ECO on the base revision's routed layout:
+                                      ``eco/eco_layout.tcl`` copies the changed registers' fan-in
+                                      cones into it, places the new cells with every other cell
+                                      locked, repairs the new logic and routes it globally
+                                      (``eco_grt.odb``); ``eco/eco_route.tcl`` routes it in detail,
+                                      fills the rows and counts the changed cells; the flow's
+                                      final report and GDS steps follow; 12 threads
+``make redo-eco-route``               the second half alone, from ``eco_grt.odb``
+``make eco-signoff``                  sign-off of the ECO layout, and the own checks on it
 ``signoff/guillemot_rpe_eco.toml``    the ECO's sign-off configuration, with the same locked limits;
                                       its function and logic checks run on the patched sources
 ====================================  ================================================================

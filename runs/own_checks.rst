@@ -145,4 +145,21 @@ on the global placement of run 04::
    FAIL check_setup finds no unconstrained endpoint, unclocked register or missing port delay
    check: 2 checks failed
 
+``make views-check`` and ``make revision-views``
+------------------------------------------------
+
+A copy of the base revision's views (run 13's layout) without
+``guillemot_rpe_shift.sdc``::
+
+   views: FAIL, bad has no guillemot_rpe_shift.sdc, or it is empty
+   make: *** [Makefile:137: views-check] Error 1
+
+With the file there but empty, it failed the same way.
+
+``make revision-views`` given a results folder, ``build/views_bad``, that
+holds only an empty ``6_final.odb``::
+
+   views: FAIL, no build/views_bad/6_final.sdc
+   make: *** [Makefile:114: revision-views] Error 1
+
 Not yet shown to fail: the clock-mixing test inside the scan shift check.
