@@ -10,21 +10,23 @@ working copy that the repository cannot rebuild (see their records). DRC
 is the router's violation count where the router stopped, or the sign-off
 deck's markers.
 
-=====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
-Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Area (um2)  Record
+=====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
+Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  DRC     Area (um2)  Record
                                                            (ps)
-=====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
-01     e168edf  synthesis              n/a       n/a       n/a       n/a       n/a    12,431      ``01_synthesis.rst``
-02     5e35b0f  RTL simulation         n/a       n/a       n/a       n/a       n/a    n/a         ``02_function.rst``
-03     e168edf  detailed placement     -94.6     -34.6     -5.4      n/a       n/a    13,327      ``03_placement.rst``
-04     27a4bc7  detailed placement     -55.2     -2.4      -4.8      n/a       n/a    13,031      ``04_delay_mapping.rst``
-05     9a8a39f  detailed placement     -0.6      -0.0006   -5.0      n/a       n/a    13,031      ``05_placed_repair.rst``
-06     trial    clock tree             +1.8      0         +9.9      n/a       n/a    13,975      ``06_trial_clock_tree.rst``
-07     trial    global route           +4.7      0         > 15      0         n/a    14,012      ``07_trial_global_route.rst``
-08     trial    detailed route failed  est. +6   0         est. +10  0         4,901  14,012      ``08_trial_detail_route.rst``
-09     trial    sign-off, no wires     n/a       n/a       n/a       n/a       136    n/a         ``09_trial_signoff.rst``
-10     7532c1f  detailed route failed  +0.01     0         > 15      0         5,017  n/a         ``10_route.rst``
-11     eb72c1c  GDS and sign-off       +18.4     0         +1.2      0         4,808  13,962      ``11_route.rst``
-12     trial    global route           +0.005    0         > 15      0         n/a    n/a         ``12_trial_closure_floorplan.rst``
-13     25edf29  GDS and sign-off       +15.4     0         +17.6     0         0      14,335      ``13_closure.rst``
-=====  =======  =====================  ========  ========  ========  ========  =====  ==========  ====================================
+=====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
+01     e168edf  synthesis              n/a       n/a       n/a       n/a       n/a     12,431      ``01_synthesis.rst``
+02     5e35b0f  RTL simulation         n/a       n/a       n/a       n/a       n/a     n/a         ``02_function.rst``
+03     e168edf  detailed placement     -94.6     -34.6     -5.4      n/a       n/a     13,327      ``03_placement.rst``
+04     27a4bc7  detailed placement     -55.2     -2.4      -4.8      n/a       n/a     13,031      ``04_delay_mapping.rst``
+05     9a8a39f  detailed placement     -0.6      -0.0006   -5.0      n/a       n/a     13,031      ``05_placed_repair.rst``
+06     trial    clock tree             +1.8      0         +9.9      n/a       n/a     13,975      ``06_trial_clock_tree.rst``
+07     trial    global route           +4.7      0         > 15      0         n/a     14,012      ``07_trial_global_route.rst``
+08     trial    detailed route failed  est. +6   0         est. +10  0         4,901   14,012      ``08_trial_detail_route.rst``
+09     trial    sign-off, no wires     n/a       n/a       n/a       n/a       136     n/a         ``09_trial_signoff.rst``
+10     7532c1f  detailed route failed  +0.01     0         > 15      0         5,017   n/a         ``10_route.rst``
+11     eb72c1c  GDS and sign-off       +18.4     0         +1.2      0         4,808   13,962      ``11_route.rst``
+12     trial    global route           +0.005    0         > 15      0         n/a     n/a         ``12_trial_closure_floorplan.rst``
+13     25edf29  GDS and sign-off       +15.4     0         +17.6     0         0       14,335      ``13_closure.rst``
+14     96745ca  ECO detail route fail  est -0.6  n/a       n/a       n/a       763     n/a         ``14_eco_incremental.rst``
+15     8f961cc  detail route, stopped  n/a       n/a       n/a       0         14,677  n/a         ``15_release_candidate.rst``
+=====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
