@@ -85,7 +85,7 @@ eco-layout: eco-synth
 
 # The ECO's final layout, made again when the base layout or the ECO's
 # patches and scripts are newer than it
-ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_route.tcl eco/netlist_compare.tcl
+ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_route.tcl eco/eco_count.tcl eco/netlist_compare.tcl
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 

@@ -55,43 +55,9 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Count the changes against the base layout, read into a database of its own
-set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $::env(ECO_BASE_ODB)
-foreach inst [[[$base_db getChip] getBlock] getInsts] {
-  set start_place([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-odb::dbDatabase_destroy $base_db
-set counts [dict create added 0 moved 0 removed 0 resized 0]
-set seen {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
-  if {[string match FILLER* [[$inst getMaster] getName]]} continue
-  dict set seen $name 1
-  if {![info exists start_place($name)]} {
-    dict incr counts added
-    continue
-  }
-  lassign $start_place($name) master x y
-  if {$master ne [[$inst getMaster] getName]} {
-    dict incr counts resized
-  }
-  if {[list $x $y] ne [$inst getLocation]} {
-    dict incr counts moved
-  }
-}
-foreach name [array names start_place] {
-  if {![dict exists $seen $name] && ![string match FILLER* [lindex $start_place($name) 0]] && ![string match TAPCELL* [lindex $start_place($name) 0]]} {
-    dict incr counts removed
-  }
-}
-set report [open $::env(REPORTS_DIR)/eco_cells.txt w]
-dict for {what count} $counts {
-  puts "eco: cells $what $count"
-  puts $report "$what $count"
-}
-close $report
+# Count the changes against the base layout
+source [file join [file dirname [info script]] eco_count.tcl]
+eco_count $block $::env(ECO_BASE_ODB) $::env(REPORTS_DIR)/eco_cells.txt
 
 # Write the filled layout for the flow's final report and GDS
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

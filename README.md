@@ -85,7 +85,8 @@ gives 46,443 cells (run 13). The outline stays as frozen, because
 | `constraints/` | SDC for the `func` and `shift` modes and the crossings |
 | `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan, clock tree |
 | `scripts/` | own checks (floorplan and scan plan, clock report, scan shift, Vt share), hand-off views, layout picture |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `eco/` | the rounding ECO: RTL, model, bench and bench-list patches, its make targets, and the layout stage's scripts |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -106,33 +107,44 @@ global placement, checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, runs
 `signoff --early` on it, holds it to the floorplan and scan plan, and checks
 that sign-off's supply feed points match the M9 straps of the floorplan
-(`make power-sources`, for both configurations). The flow runs with 8
-threads.
+(`make power-sources`, for both configurations). The flow runs on 12
+threads, pinned in `flow/config.mk`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`
 (each restarts from the previous stage's database), `make redo-cts` and the
 other `redo-` targets (one stage from the saved database before it),
 `make function` (bench only), `make array-sizes` (the array alone at 6, 8
-and 12 columns), `make clock-report`, `make views` (the hand-off views in
-`build/views`: GDS, LEF abstract, Liberty for the slow and fast corners,
-netlist, SPEF and SDC), and `make signoff`. That builds to GDS, runs the
-sign-off command and then the project's own checks on the final layout: the
-four-state reset check, the scan shift through every chain, the
+and 12 columns), `make clock-report`, and `make pin-access` (the router's pin
+access alone on the placed database, failing on any pin without an access
+point).
+
+`make signoff` builds and signs off both revisions: the base to GDS, then
+the ECO stage on the base's final layout, with the base's sign-off running
+beside the ECO stage, then the ECO's sign-off. Each revision gets the
+sign-off command (`signoff/guillemot_rpe.toml`, `signoff/guillemot_rpe_eco.toml`)
+and the project's own checks on its final layout: the four-state reset
+check (on the revision's RTL), the scan shift through every chain, the
 threshold-flavour share, insertion and port-register skew at SS, TT and FF,
 and the floorplan check (utilization, macros, pin sides, aspect, routing
 layers, M7 power share, scan chains). `make signoff SIGNOFF_FLAGS=--record`
-also writes the figures to `runs/signoff.csv`. `make signoff` takes about
-four hours on eight threads, most of it in detailed routing. `make
-pin-access` runs the router's pin access alone on the placed database and
-fails on any pin without an access point.
+also writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS="--record
+--release"` applies the release bars as well. On 12 threads on an idle
+machine it takes about 4 h 40 min (run 15's stage times; see
+`runs/15_release_candidate.rst`), most of it in the two detailed routes.
+
+`make views` writes each revision's hand-off views into `build/views/base`
+and `build/views/eco`: GDS, LEF abstract, Liberty at the slow and fast
+corners (a session each), netlist, SPEF, and an SDC for each mode written
+from the final layout; `make views-check REVISION=base` checks one set.
 
 The rounding ECO is built from patches in `eco/`: `make eco-sources` applies
 them to a copy of the sources in `build/eco`, `make eco-synth` synthesizes
-it, `make eco-layout` patches the base revision's final layout, and `make
-eco-signoff` signs it off with `signoff/guillemot_rpe_eco.toml` and runs the
-own checks on it. The SDC sets no slew limit on clock
-paths, so the project needs no clock-slew check of its own; sign-off's clocks
-check holds clock-pin slew to 60 ps.
+it, `make eco-layout` patches the base revision's final layout
+(`eco/eco_layout.tcl` to global route, then `eco/eco_route.tcl`; `make
+redo-eco-route` restarts at the second), and `make eco-signoff` signs it off
+and runs the own checks on it. The SDC sets no slew limit on clock paths, so
+the project needs no clock-slew check of its own; sign-off's clocks check
+holds clock-pin slew to 60 ps.
 
 ## Flat timing
 
