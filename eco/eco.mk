@@ -78,7 +78,7 @@ ECO_THREADS ?= 12
 ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco-layout redo-eco-layout redo-eco-route eco-final eco-signoff
+.PHONY: eco-layout redo-eco-layout redo-eco-grt redo-eco-route eco-final eco-signoff
 
 eco-layout: eco-synth
 	$(MAKE) --no-print-directory redo-eco-layout
@@ -104,9 +104,13 @@ redo-eco-layout:
 		test -f $$file || { echo "eco-layout: FAIL, no $$file"; exit 1; }; \
 	done
 	@echo "eco-layout: patching $(ECO_BASE_RESULTS)/6_final.odb on $(ECO_THREADS) threads"
+	$(MAKE) --no-print-directory redo-eco-grt
+	$(MAKE) --no-print-directory redo-eco-route
+
+# The first half alone, to judge the patch at global route
+redo-eco-grt:
 	rm -f $(ECO_RESULTS)/eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout run
-	$(MAKE) --no-print-directory redo-eco-route
 
 redo-eco-route:
 	@test -f $(ECO_RESULTS)/eco_grt.odb || { echo "eco-layout: FAIL, no $(ECO_RESULTS)/eco_grt.odb (run make eco-layout)"; exit 1; }
@@ -114,7 +118,8 @@ redo-eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
-	@echo "eco-layout: wrote $(ECO_RESULTS)/6_final.odb and 6_final.gds"
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@echo "eco-layout: wrote $(ECO_RESULTS)/6_final.odb, 6_final.sdc and 6_final.gds"
 
 # Sign off the ECO revision, then run the own checks on its layout and
 # the four-state check on its RTL

@@ -665,7 +665,6 @@ dict for {key entry} $changed {
 # Add the new registers near the registers of their unit
 # Each takes the clock net of a chain neighbour, so it joins a leaf of the
 # built tree and the scan chain between two flops on that leaf's clock.
-set scan_enable [[$block findBTerm scan_en] getNet]
 while {[llength $pending_registers] > 0} {
   set pending_registers [lassign $pending_registers inst flop]
   set prefix [join [lrange [split [eco::plain $inst] .] 0 end-1] .]
@@ -711,7 +710,10 @@ while {[llength $pending_registers] > 0} {
   set chain_net [[$after findITerm SI] getNet]
   connect $flop SI $chain_net
   connect $after SI [[$flop findITerm QN] getNet]
-  connect $flop SE $scan_enable
+  # Scan enable from the neighbour's own branch of the scan-enable tree, not
+  # from the port net, which runs from the west edge (run 16: 761 ps of slew
+  # at this pin with the port net)
+  connect $flop SE [[$before findITerm SE] getNet]
   connect $flop CLK [[$before findITerm CLK] getNet]
   lassign [place_of $before] before_x before_y
   lassign [place_of $after] after_x after_y
@@ -857,12 +859,38 @@ foreach entry $removed {
   puts "eco:   removed $entry"
 }
 
-# Move each new gate to the middle of what it connects to
+# Put each new gate that drives a register's data input alone beside that
+# register, so that the last gate and its wire stay short (run 16: such
+# gates at the middle of their connections left 12 fF wires on both sides
+# and missed setup by 127 ps)
+set anchored [dict create]
+foreach inst $added {
+  if {[[$inst getMaster] isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set load_inst [[lindex $loads 0] getInst]
+    if {[[$load_inst getMaster] isSequential] && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+      set box [$load_inst getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
+      dict set anchored [$inst getName] 1
+    }
+  }
+}
+puts "eco: [dict size $anchored] new gates placed beside the register they drive"
+
+# Move every other new gate to the middle of what it connects to
 # A few rounds let chains of new gates settle between their ends. Clock,
 # scan enable and other wide nets do not pull.
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $added {
-    if {[[$inst getMaster] isSequential]} continue
+    if {[[$inst getMaster] isSequential] || [dict exists $anchored [$inst getName]]} continue
     set sum_x 0
     set sum_y 0
     set count 0
@@ -959,7 +987,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -hold -hold_margin 0.025 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Margins in ps, the session's unit: 25 ps of hold as the base flow has, and
+# 20 ps of setup, since run 16's changed endpoints lost 126 ps between this
+# estimate (-0.64 ps) and sign-off on the extracted layout (-127 ps)
+repair_timing -setup -hold -setup_margin 20 -hold_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set repaired {}
 foreach net [$block getNets] {
   $net setDoNotTouch 0
