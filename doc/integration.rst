@@ -70,7 +70,8 @@ sign-off), 60 mA a rail. Spread over the 118 strap ends of a rail, that is
 sit, draws about twice the average power for its length, so its strap ends
 carry about 1 mA each. These currents are derived from the power, not read
 from the solver. With the block's own supply points fixed there, the static
-drop inside the block was 0.69 % on VDD and 0.76 % on VSS (run 13).
+drop inside the block was 0.69 % on VDD and 0.76 % on VSS (run 13). The ECO
+revision draws 38.3 mW and drops at most 0.77 % (run 16).
 
 The memories draw the specification's power in this figure (4, 3, 2.5 and
 1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and 64 x 64 macros). Sign-off
@@ -174,14 +175,13 @@ use the netlist that is delivered with the block.
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views`` from the final
-layout. Each Liberty view is written in a session that loads its corner
-alone, from the final SDC without its driving cells, so that the port
-driver is not counted into every arc. Their clock-to-output at the ports
-counts from the clock port through the block's tree (``cand_valid``: 486 ps
-at SS and 275 ps at FF for the smallest load, run 11). The layout of run 11
-is not signed off (see the README), so these views are for trial
-integration only.
+``make views`` writes each revision's views into ``build/views/base`` and
+``build/views/eco`` from its final layout. Each Liberty view is written in a
+session that loads its corner alone, from the final SDC without its driving
+cells, so that the port driver is not counted into every arc. Each mode's
+SDC is written from the final layout with the built tree, so its port delays
+refer to the register nearest the clock's mean arrival by name and need
+none of the helpers that the source constraints call.
 
 =====================  =================================================
 View                   File
@@ -191,10 +191,16 @@ Abstract               ``guillemot_rpe.lef``
 Timing                 ``guillemot_rpe_slow.lib``, ``guillemot_rpe_fast.lib``
 Netlist                ``guillemot_rpe.v``
 Parasitics             ``guillemot_rpe.spef``
-Constraints            ``guillemot_rpe.sdc`` (functional mode, as the flow
-                       wrote it); ``constraints/func.sdc`` and
-                       ``constraints/shift.sdc`` by mode
+Constraints            ``guillemot_rpe_func.sdc``, ``guillemot_rpe_shift.sdc``
 =====================  =================================================
+
+The views were written from run 13's base layout, which is signed off, and
+from run 16's ECO layout, which is not (it misses setup by 127 ps and a slew
+limit; see the README). The two revisions' LEF abstracts are identical,
+byte for byte. Clock-to-output at the ports counts from the clock
+port through the block's tree: ``cand_valid`` at the smallest load takes
+463 ps at SS and 266 ps at FF in the base views, and 466 ps and 268 ps in
+the ECO's.
 
 The SRAMs inside have typical timing only, so the Liberty views of the block
 are estimates where macro paths bind.

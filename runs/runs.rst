@@ -29,4 +29,5 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 13     25edf29  GDS and sign-off       +15.4     0         +17.6     0         0       14,335      ``13_closure.rst``
 14     96745ca  ECO detail route fail  est -0.6  n/a       n/a       n/a       763     n/a         ``14_eco_incremental.rst``
 15     8f961cc  detail route, stopped  n/a       n/a       n/a       0         14,677  n/a         ``15_release_candidate.rst``
+16     2ce0951  ECO GDS and sign-off   -127.3    -4.38     +14.4     n/a       0       14,359      ``16_eco_signoff.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================

@@ -21,34 +21,56 @@ the south edge and the ring pins on the east edge.
 
 ## Status
 
-The base revision is **signed off**. Run 13 built commit 25edf29 from a clean
-clone to a routed GDS, and `make signoff` on that build from a checkout of
-commit c8893a8 (no file that the flow reads changed in between) printed
-`SIGNOFF PASS guillemot_rpe: 28 passed`, with every own check passing. The
-figures are in `runs/signoff.csv`. `signoff/pending` is empty. The rounding
-ECO of the next revision has its patches, bench and layout stage, but no
-signed-off layout yet.
+The block comes in two revisions: the **base** revision, which truncates at
+requantization, and the **ECO** revision, which adds rounding to nearest
+behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 
-| Target (the specification's) | Measured | Run (commit) | State |
+- The base revision is **signed off**. Run 13 built commit 25edf29 from a
+  clean clone to a routed GDS, and `make signoff` on that build from a
+  checkout of commit c8893a8 (no file that the flow reads changed in between)
+  printed `SIGNOFF PASS guillemot_rpe: 28 passed`, with every own check
+  passing. Run 15, a clean clone on 12 threads, repeated run 13's placed
+  database byte for byte before it was stopped.
+- The ECO revision is **not signed off**. Run 16 patched, placed and routed
+  it on run 13's layout (270 cells added, 0 moved, 5 removed, 0 resized; 0
+  router markers; equivalence, frozen tree, macros, pins and outline, LVS,
+  DRC and IR all pass), and its sign-off failed on setup (-127.3 ps at 92
+  accumulator operands) and on slew at the new flop's scan enable (761 ps).
+  Both stand in `signoff/pending` with their causes. The fixes are in
+  `eco/eco_layout.tcl` (commit 42b4fcb) and have been judged at global route
+  only (run 17); the ECO layout has to be routed and signed off again.
+- Release 1.0 has not been made: `make signoff` now builds both revisions
+  from a clean checkout, but no such run has finished (run 15 was stopped),
+  and the ECO revision does not yet pass.
+
+Hand-off views of both revisions were written from run 13's base layout and
+run 16's ECO layout (`make views`; see `doc/integration.rst`). The ECO's
+views are of a layout that is not signed off.
+
+| Target (the specification's) | Base revision: measured | ECO revision: measured | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout | 13 (25edf29) | met |
-| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps, sign-off | 13 (25edf29) | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass | 13 (25edf29) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass | 13 (25edf29) | met |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` | 13 (25edf29) | skew met; insertion 4 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal | 13 (25edf29) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,432 cells synthesized, 62,791 placed at the end | 13 (25edf29) | met |
-| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan | 13 (25edf29) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout | 13 (25edf29) | met |
-| Signal routing on M1 to M7 | every net routed on M2 to M7, 0 router markers after 7 passes, sign-off's routing check passes | 13 (25edf29) | met |
-| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap; 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (a margin figure) | 13 (25edf29) | met |
-| SLVT at most 28 % of cells | 2.0 % of 62,791 cells, `scripts/vt_share.tcl` | 13 (25edf29) | met |
-| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates | 13 (25edf29) | met |
-| Bench, coverage, mutants | bench 16 of 16; coverage 100 % of lines and branches; mutants pass | 13 (25edf29) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean | 13 (25edf29) | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout (run 13, 25edf29) | setup WNS -127.3 ps, 92 endpoints (run 16, 2ce0951) | base met; ECO **missed** |
+| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps (run 13) | hold WNS +14.4 ps (run 16) | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 13) | crossings and constrained pass (run 16) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 13) | sdc passes; slack fails on the accumulators only (run 16) | base met |
+| Slew at most 320 ps | electrical passes (run 13) | 761 ps at `u_registers.cfg_round/SE`, 544 ps at `hold24490/A` (run 16) | base met; ECO **missed** |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` (run 13) | tree unchanged (frozen check, run 16); clk insertion 315 ps on average at SS by sign-off | skew met; insertion 4 to 5 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 13) | 88.75 % with rounding on and off (run 16) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized, 62,791 placed at the end (run 13) | 46,620 synthesized, 63,056 placed (run 16) | met |
+| ECO: at most 300 cells added or moved; clock tree, macros, pins and outline kept | n/a | 270 added, 0 moved (5 removed, 0 resized); frozen check passes (run 16) | met |
+| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 16) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan (run 13) | same outline (run 16) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 13) | pins frozen (run 16) | met |
+| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (run 13) | 0 router markers after 7 passes (run 16) | met |
+| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap; 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.77 % at 38.3 mW (run 16) | met |
+| SLVT at most 28 % of cells | 2.0 % of 62,791 cells (run 13) | 2.0 % of 63,056 cells (run 16) | met |
+| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (run 13) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (run 16) | met |
+| Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (run 13) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (run 16) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (run 13) | the same (run 16) | met |
 
 Each run is listed in `runs/runs.rst` with its commit, and sign-off's main
-figures are in `runs/signoff.csv`. Figures that touch the SRAM macros are
+figures are in `runs/signoff.csv` (rows `guillemot_rpe` from run 13, rows
+`guillemot_rpe_eco` from run 16). Figures that touch the SRAM macros are
 estimates, because their views are typical-only placeholders, and sign-off
 counts each macro at the specification's power through run-time copies of
 those views without their power tables (`flow/macro_views.tcl`).
