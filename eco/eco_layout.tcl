@@ -913,6 +913,31 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# Give each new gate that drives four or more loads the strongest drive of
+# its function, so that the load-value lines, which fan out to the eight
+# columns across the array, need no buffers (run 17: 67 buffers on 26 nets)
+set upsized 0
+foreach inst $added {
+  if {[[$inst getMaster] isSequential]} continue
+  if {![regexp {^(.*)x([0-9p]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> function drive flavour]} continue
+  set fanout 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  if {$fanout < 4} continue
+  foreach stronger {6 5 4 3 2} {
+    if {$stronger <= [string map {p .} $drive]} break
+    set master [$db findMaster "${function}x${stronger}_$flavour"]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: $upsized new gates with four or more loads given a stronger drive"
+
 # Legalize the new cells with every other cell locked
 remove_fillers
 set locked {}
