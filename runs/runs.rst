@@ -30,4 +30,6 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 14     96745ca  ECO detail route fail  est -0.6  n/a       n/a       n/a       763     n/a         ``14_eco_incremental.rst``
 15     8f961cc  detail route, stopped  n/a       n/a       n/a       0         14,677  n/a         ``15_release_candidate.rst``
 16     2ce0951  ECO GDS and sign-off   -127.3    -4.38     +14.4     n/a       0       14,359      ``16_eco_signoff.rst``
+17     42b4fcb  ECO global route       est+21.7  0         n/a       n/a       n/a     n/a         ``17_eco_placement.rst``
+18     5cd0c85  ECO global route       est+15.2  0         n/a       n/a       n/a     n/a         ``17_eco_placement.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================

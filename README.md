@@ -37,8 +37,10 @@ behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
   DRC and IR all pass), and its sign-off failed on setup (-127.3 ps at 92
   accumulator operands) and on slew at the new flop's scan enable (761 ps).
   Both stand in `signoff/pending` with their causes. The fixes are in
-  `eco/eco_layout.tcl` (commit 42b4fcb) and have been judged at global route
-  only (run 17); the ECO layout has to be routed and signed off again.
+  `eco/eco_layout.tcl` (commits 42b4fcb and 5cd0c85) and have been judged at
+  global route only: +15.2 ps at the changed endpoints, but 314 new cells, 14
+  over the goal of 300 (runs 17 and 18). The ECO needs fewer repair cells,
+  then a detailed route and sign-off again.
 - Release 1.0 has not been made: `make signoff` now builds both revisions
   from a clean checkout, but no such run has finished (run 15 was stopped),
   and the ECO revision does not yet pass.
