@@ -34,8 +34,8 @@ behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 - The ECO revision is **not signed off**. Run 16 patched, placed and routed
   it on run 13's layout (270 cells added, 0 moved, 5 removed, 0 resized; 0
   router markers; equivalence, frozen tree, macros, pins and outline, LVS,
-  DRC and IR all pass), and its sign-off failed on setup (-127.3 ps at 92
-  accumulator operands) and on slew at the new flop's scan enable (761 ps).
+  DRC and IR all pass), and its sign-off failed on setup (-127.3 ps, 92
+  endpoints; the five in the report are accumulator operands) and on slew at the new flop's scan enable (761 ps).
   Both stand in `signoff/pending` with their causes. The fixes are in
   `eco/eco_layout.tcl` (commits 42b4fcb and 5cd0c85) and have been judged at
   global route only: +15.2 ps at the changed endpoints, but 314 new cells, 14
