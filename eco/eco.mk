@@ -85,7 +85,7 @@ eco-layout: eco-synth
 
 # The ECO's final layout, made again when the base layout or the ECO's
 # patches and scripts are newer than it
-ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_route.tcl eco/eco_count.tcl eco/netlist_compare.tcl
+ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_repair.tcl eco/eco_route.tcl eco/eco_count.tcl eco/netlist_compare.tcl
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 
@@ -93,8 +93,8 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_INPUTS)
 	$(MAKE) --no-print-directory eco-layout
 
 # Patch, place and route the base layout, then write the final views with
-# the flow's own finishing steps. The first half (eco_layout.tcl) writes
-# eco_grt.odb; redo-eco-route starts again from there.
+# the flow's own finishing steps. The first half (eco_layout.tcl, then
+# eco_repair.tcl) writes eco_grt.odb; redo-eco-route starts again from there.
 ECO_RUN_VARS = NUM_CORES=$(ECO_THREADS) ECO_THREADS=$(ECO_THREADS) \
 	ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
 	ECO_BASE_NETLIST=$(ECO_BASE_RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO_NETLIST)
@@ -109,8 +109,9 @@ redo-eco-layout:
 
 # The first half alone, to judge the patch at global route
 redo-eco-grt:
-	rm -f $(ECO_RESULTS)/eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	rm -f $(ECO_RESULTS)/eco_patched.odb $(ECO_RESULTS)/eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout run
+	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair run
 
 redo-eco-route:
 	@test -f $(ECO_RESULTS)/eco_grt.odb || { echo "eco-layout: FAIL, no $(ECO_RESULTS)/eco_grt.odb (run make eco-layout)"; exit 1; }

@@ -13,11 +13,6 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Record where every cell starts
-foreach inst [$block getInsts] {
-  set start_place([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # Let the global router follow the edits
 global_route -start_incremental
 
@@ -591,6 +586,73 @@ proc scan_chain {chain} {
   return $flops
 }
 
+# Find the accumulator operands whose new data input is the old one ORed
+# with one line of the rounding load value
+# Every line is product_first & cfg_round & (layer_shift == bit + 1), and
+# the top line (bit 20) takes every shift of 21 and more. The lines are
+# built further below as one predecoder shared by all eight columns.
+proc flop_output {name} {
+  global block layout_name
+  if {![info exists layout_name($name)]} {
+    utl::error FLW 964 "eco: the layout has no register $name"
+  }
+  return [[[$block findInst $layout_name($name)] findITerm QN] getNet]
+}
+set shift_nets {}
+set shift_values {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  set net [flop_output "u_mac_array.layer_shift\[$bit\]"]
+  lappend shift_nets $net
+  lappend shift_values [expr {~[eco::value layout [$net getName]] & $::eco::mask}]
+}
+set first_net [flop_output u_mac_array.product_first]
+set first_value [expr {~[eco::value layout [$first_net getName]] & $::eco::mask}]
+set round_inst [lsearch -inline -glob [array names ::eco::patched::master] {*u_registers.cfg_round*}]
+if {$round_inst eq ""} {
+  utl::error FLW 965 "eco: the patched netlist has no cfg_round register"
+}
+set round_value [expr {~[eco::value patched [dict get $::eco::patched::pins($round_inst) QN]] & $::eco::mask}]
+
+lassign $shift_values shift_0 shift_1 shift_2 shift_3 shift_4
+for {set line 0} {$line <= 20} {incr line} {
+  set value [expr {$first_value & $round_value}]
+  if {$line < 20} {
+    for {set bit 0} {$bit < 5} {incr bit} {
+      set literal [lindex $shift_values $bit]
+      if {!((($line + 1) >> $bit) & 1)} {
+        set literal [expr {~$literal & $::eco::mask}]
+      }
+      set value [expr {$value & $literal}]
+    }
+  } else {
+    set value [expr {$value & $shift_4 & ($shift_3 | ($shift_2 & ($shift_1 | $shift_0)))}]
+  }
+  if {$value == 0} {
+    utl::error FLW 966 "eco: no pattern sets load line $line"
+  }
+  set line_value($line) $value
+}
+
+set load_endpoints [dict create]
+dict for {key entry} $changed {
+  lassign $entry inst pin net
+  set plain [eco::key patched $inst]
+  if {$pin ne "D" || ![info exists layout_name($plain)]} continue
+  set layout_inst [$block findInst $layout_name($plain)]
+  set old_value [eco::value layout [[[$layout_inst findITerm $pin] getNet] getName]]
+  set target [eco::value patched $net]
+  set lines {}
+  for {set line 0} {$line <= 20} {incr line} {
+    if {($old_value | $line_value($line)) == $target} {
+      lappend lines $line
+    }
+  }
+  if {[llength $lines] == 1} {
+    dict set load_endpoints $key [lindex $lines 0]
+  }
+}
+puts "eco: [dict size $load_endpoints] changed endpoints take their old input ORed with one load line"
+
 # Plan the cones, and check every reused net with fresh patterns
 # A reused net that differs under any pattern is copied instead.
 for {set round 1} {$round <= 10} {incr round} {
@@ -599,6 +661,7 @@ for {set round 1} {$round <= 10} {incr round} {
   array unset substitute
   array unset copy_costs
   dict for {key entry} $changed {
+    if {[dict exists $load_endpoints $key]} continue
     lassign $entry inst pin net
     set plain [eco::key patched $inst]
     if {[info exists layout_name($plain)]} {
@@ -647,6 +710,7 @@ set full_copy 0
 set rewired {}
 set removed {}
 dict for {key entry} $changed {
+  if {[dict exists $load_endpoints $key]} continue
   lassign $entry inst pin net
   if {$inst eq ""} {
     utl::error FLW 955 "eco: output port $pin changes, which this script does not handle"
@@ -660,6 +724,75 @@ dict for {key entry} $changed {
   set old [$iterm getNet]
   connect $layout_inst $pin $new
   lappend rewired $old
+}
+
+# Build the load lines and join each to its operand's old input
+# The two low shift bits are predecoded with the rounding bit and the
+# three high bits apart, so that a line is three gates from its registers.
+# The patched netlist's own decoder reused the shifter's loaded nets and
+# was nine gates deep (run 18: -60 ps at global route, slow corner alone).
+proc load_gate {master name inputs} {
+  global load_x load_y fixed_size
+  set gate [new_inst $master $name $load_x $load_y]
+  foreach {pin net} $inputs {
+    connect $gate $pin $net
+  }
+  set output [new_net]
+  connect $gate Y $output
+  dict set fixed_size [$gate getName] 1
+  return $output
+}
+set fixed_size [dict create]
+if {[dict size $load_endpoints] > 0} {
+  set sum_x 0
+  set sum_y 0
+  dict for {key line} $load_endpoints {
+    lassign [place_of [$block findInst $layout_name([eco::key patched [lindex [dict get $changed $key] 0]])]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set load_x [expr {$sum_x / [dict size $load_endpoints]}]
+  set load_y [expr {$sum_y / [dict size $load_endpoints]}]
+
+  # Take the true and inverted shift bits, the rounding bit and the first pass
+  set round_output [resolve [dict get $::eco::patched::pins($round_inst) QN] $load_x $load_y]
+  set round [load_gate INVx2_ASAP7_75t_R eco_load_round [list A $round_output]]
+  set first [load_gate INVx3_ASAP7_75t_R eco_load_first [list A $first_net]]
+  for {set bit 0} {$bit < 5} {incr bit} {
+    set shift($bit,1) [load_gate INVx2_ASAP7_75t_R eco_load_shift_$bit [list A [lindex $shift_nets $bit]]]
+    set shift($bit,0) [load_gate INVx1_ASAP7_75t_R eco_load_shift_n$bit [list A $shift($bit,1)]]
+  }
+
+  # Predecode the low bits with the rounding bit, and the high bits
+  for {set value 0} {$value < 4} {incr value} {
+    set low($value) [load_gate AND3x2_ASAP7_75t_R eco_load_low_$value \
+      [list A $round B $shift(1,[expr {($value >> 1) & 1}]) C $shift(0,[expr {$value & 1}])]]
+  }
+  for {set value 0} {$value < 6} {incr value} {
+    set high($value) [load_gate AND3x2_ASAP7_75t_R eco_load_high_$value \
+      [list A $shift(4,[expr {($value >> 2) & 1}]) B $shift(3,[expr {($value >> 1) & 1}]) C $shift(2,[expr {$value & 1}])]]
+  }
+
+  # Decode one line a bit, the top one for every shift from 21
+  for {set line 0} {$line < 20} {incr line} {
+    set load_line($line) [load_gate AND3x4_ASAP7_75t_R eco_load_line_$line \
+      [list A $first B $low([expr {($line + 1) & 3}]) C $high([expr {($line + 1) >> 2}])]]
+  }
+  set low_any [load_gate OR2x2_ASAP7_75t_R eco_load_low_any [list A $shift(1,1) B $shift(0,1)]]
+  set above [load_gate AO21x1_ASAP7_75t_R eco_load_above [list A1 $shift(2,1) A2 $low_any B $shift(3,1)]]
+  set load_line(20) [load_gate AND4x2_ASAP7_75t_R eco_load_line_20 \
+    [list A $first B $round C $shift(4,1) D $above]]
+
+  # OR each operand's old input with its line, beside the register
+  dict for {key line} $load_endpoints {
+    lassign [dict get $changed $key] inst pin net
+    set flop [$block findInst $layout_name([eco::key patched $inst])]
+    set old [[$flop findITerm $pin] getNet]
+    regsub -all {[^A-Za-z0-9]+} [$flop getName] "_" suffix
+    set joined [load_gate OR2x2_ASAP7_75t_R "eco_load_join[string trimright $suffix _]" [list A $old B $load_line($line)]]
+    connect $flop $pin $joined
+  }
+  puts "eco: load value built for [dict size $load_endpoints] operand bits"
 }
 
 # Add the new registers near the registers of their unit
@@ -918,7 +1051,7 @@ for {set round 0} {$round < 6} {incr round} {
 # columns across the array, need no buffers (run 17: 67 buffers on 26 nets)
 set upsized 0
 foreach inst $added {
-  if {[[$inst getMaster] isSequential]} continue
+  if {[[$inst getMaster] isSequential] || [dict exists $fixed_size [$inst getName]]} continue
   if {![regexp {^(.*)x([0-9p]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> function drive flavour]} continue
   set fanout 0
   foreach iterm [$inst getITerms] {
@@ -966,90 +1099,23 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# Report timing through the changed endpoints
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-set endpoint_pins {}
+# List the new cells and the changed endpoints for eco/eco_repair.tcl
+set channel [open $::env(RESULTS_DIR)/eco_added.txt w]
+foreach inst $added {
+  puts $channel [$inst getName]
+}
+close $channel
+set channel [open $::env(RESULTS_DIR)/eco_endpoints.txt w]
 dict for {key entry} $changed {
   lassign $entry inst pin net
   set plain [eco::key patched $inst]
   set name [expr {[info exists layout_name($plain)] ? $layout_name($plain) : [eco::plain $inst]}]
-  lappend endpoint_pins [get_pins -quiet $name/$pin]
+  puts $channel "$name/$pin"
 }
-set endpoint_pins [concat {*}$endpoint_pins]
-puts "eco: timing at the [llength $endpoint_pins] changed endpoints after global routing"
-report_checks -path_delay max -to $endpoint_pins -format end -group_path_count 5
-report_checks -path_delay min -to $endpoint_pins -format end -group_path_count 5
-report_worst_slack -max
-report_worst_slack -min
+close $channel
 
+# Timing is judged in a session of its own
+# After the incremental global route, the estimate in this session gave the
+# changed endpoints 126 ps more than sign-off did on run 16 (-0.64 against
+# -127 ps). The same database read afresh gave -101 ps.
 write_db $::env(RESULTS_DIR)/eco_patched.odb
-
-# Repair timing on the new logic alone
-# Every start cell and every net that only start cells use is dont_touch,
-# so repair may only size the new cells and buffer their nets.
-set new_cells [dict create]
-foreach inst $added {
-  dict set new_cells [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  if {[info exists start_place([$inst getName])]} {
-    $inst setDoNotTouch 1
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set own 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $new_cells [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
-      set own 1
-    }
-  }
-  if {!$own} {
-    $net setDoNotTouch 1
-  }
-}
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design
-# Margins in ps, the session's unit: 25 ps of hold as the base flow has, and
-# 20 ps of setup, since run 16's changed endpoints lost 126 ps between this
-# estimate (-0.64 ps) and sign-off on the extracted layout (-127 ps)
-repair_timing -setup -hold -setup_margin 20 -hold_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set repaired {}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-  if {![info exists start_place([$inst getName])] && [$inst getPlacementStatus] ne "NONE" && [lsearch -exact $added $inst] < 0} {
-    lappend repaired $inst
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists start_place([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "eco: [llength $repaired] cells from timing repair"
-report_checks -path_delay max -to $endpoint_pins -format end -group_path_count 5
-report_checks -path_delay min -to $endpoint_pins -format end -group_path_count 5
-report_worst_slack -max
-report_worst_slack -min
-
-# Prove the repaired endpoints again
-eco::reseed 1
-eco::read_block layout
-set layout_ends [eco::endpoints layout]
-set failed [prove_endpoints $proved_keys eco_proof_repaired]
-if {[llength $failed] > 0} {
-  utl::error FLW 962 "eco: timing repair changed the function at [lrange $failed 0 9]"
-}
-write_db $::env(RESULTS_DIR)/eco_grt.odb
