@@ -514,6 +514,17 @@ to 0 of the load mux. The decoder is shared by the eight columns. With
 ``cfg_round`` clear the load value is zero and the array is the base
 revision's logic.
 
+In the layout the load value is not copied from the patched netlist, whose
+decoder reuses the shifter's loaded nets and is nine gates deep. The ECO
+script builds it as a predecoder instead. The two low shift bits are
+decoded with ``cfg_round`` into four lines and the three high bits into six,
+and one AND gate a load bit joins ``product_first`` with one line of each,
+so that each of the 21 load lines is three gates from its registers and
+feeds one gate at each of the eight columns. That gate, an OR of the
+operand's old data input and its load line, sits beside the operand
+register. The result is proved equal to the patched netlist at every changed
+endpoint.
+
 The new gates are placed in the array region beside the weight banks, which
 is kept below 70 % density for them. The flop joins an existing ``ring_clk``
 leaf at the east end and scan chain 7. The clock tree and the macros are not
@@ -540,11 +551,15 @@ File or target                        Use
                                       ``make eco-patch AREA=rtl NAME=rtl``
 ``make eco-layout``                   the ECO on the base revision's routed layout:
                                       ``eco/eco_layout.tcl`` copies the changed registers' fan-in
-                                      cones into it, places the new cells with every other cell
-                                      locked, repairs the new logic and routes it globally
-                                      (``eco_grt.odb``); ``eco/eco_route.tcl`` routes it in detail,
+                                      cones into it, builds the load value, places the new cells
+                                      with every other cell locked and routes them globally
+                                      (``eco_patched.odb``); ``eco/eco_repair.tcl`` reads that
+                                      afresh, reports the changed endpoints and repairs the new
+                                      logic (``eco_grt.odb``); ``eco/eco_route.tcl`` routes it in detail,
                                       fills the rows and counts the changed cells; the flow's
                                       final report and GDS steps follow; 12 threads
+``make redo-eco-grt``                 the first half alone, to ``eco_grt.odb``, to judge a change
+                                      at global route
 ``make redo-eco-route``               the second half alone, from ``eco_grt.odb``
 ``make eco-signoff``                  sign-off of the ECO layout, and the own checks on it
 ``signoff/guillemot_rpe_eco.toml``    the ECO's sign-off configuration, with the same locked limits;

@@ -32,4 +32,5 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 16     2ce0951  ECO GDS and sign-off   -127.3    -4.38     +14.4     n/a       0       14,359      ``16_eco_signoff.rst``
 17     42b4fcb  ECO global route       est+21.7  0         n/a       n/a       n/a     n/a         ``17_eco_placement.rst``
 18     5cd0c85  ECO global route       est+15.2  0         n/a       n/a       n/a     n/a         ``17_eco_placement.rst``
+19     c5d7f48  ECO global route       est+92.3  0         est+50.2  n/a       n/a     n/a         ``19_eco_predecoder.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
