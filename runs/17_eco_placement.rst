@@ -5,7 +5,7 @@ Both runs ran ``make eco-synth`` and ``make redo-eco-grt`` (the first half of
 the ECO stage, to global route) on run 13's build, 12 threads, to judge the
 changes made after run 16's sign-off. Neither was routed in detail. Their
 timing figures came from the patching session's own estimate, which run 19
-found 75 to 125 ps too good.
+found up to 100 ps too good.
 
 Run 17, commit 42b4fcb
 ----------------------
