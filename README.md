@@ -36,11 +36,11 @@ behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
   router markers; equivalence, frozen tree, macros, pins and outline, LVS,
   DRC and IR all pass), and its sign-off failed on setup (-127.3 ps, 92
   endpoints; the five in the report are accumulator operands) and on slew at the new flop's scan enable (761 ps).
-  Both stand in `signoff/pending` with their causes. The fixes are in
-  `eco/eco_layout.tcl` (commits 42b4fcb and 5cd0c85) and have been judged at
-  global route only: +15.2 ps at the changed endpoints, but 314 new cells, 14
-  over the goal of 300 (runs 17 and 18). The ECO needs fewer repair cells,
-  then a detailed route and sign-off again.
+  Both stand in `signoff/pending` with their causes. The fixes (scan enable
+  from the chain neighbour's branch, the load value built as a shared
+  predecoder, timing judged in a fresh session) have been judged at global
+  route only: 230 new cells and +92.3 ps at the changed endpoints (run 19,
+  commit c5d7f48). The ECO needs a detailed route and sign-off again.
 - Release 1.0 has not been made: `make signoff` now builds both revisions
   from a clean checkout, but no such run has finished (run 15 was stopped),
   and the ECO revision does not yet pass.
@@ -164,8 +164,9 @@ from the final layout; `make views-check REVISION=base` checks one set.
 The rounding ECO is built from patches in `eco/`: `make eco-sources` applies
 them to a copy of the sources in `build/eco`, `make eco-synth` synthesizes
 it, `make eco-layout` patches the base revision's final layout
-(`eco/eco_layout.tcl` to global route, then `eco/eco_route.tcl`; `make
-redo-eco-route` restarts at the second), and `make eco-signoff` signs it off
+(`eco/eco_layout.tcl` and `eco/eco_repair.tcl` to global route, then
+`eco/eco_route.tcl`; `make redo-eco-grt` and `make redo-eco-route` run one
+half each), and `make eco-signoff` signs it off
 and runs the own checks on it. The SDC sets no slew limit on clock paths, so
 the project needs no clock-slew check of its own; sign-off's clocks check
 holds clock-pin slew to 60 ps.
