@@ -525,8 +525,9 @@ operand's old data input and its load line, sits beside the operand
 register. The result is proved equal to the patched netlist at every changed
 endpoint.
 
-The new gates are placed in the array region beside the weight banks, which
-is kept below 70 % density for them. The flop joins an existing ``ring_clk``
+The new gates are placed among the accumulator operand registers, which the
+base placement spreads over x 30 to 170 um, west of the weight banks: each OR
+gate beside its register, and the predecoder near their middle (run 19). The flop joins an existing ``ring_clk``
 leaf at the east end and scan chain 7. The clock tree and the macros are not
 changed.
 
