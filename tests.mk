@@ -36,7 +36,7 @@ placed-timing:
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: base-signoff
+.PHONY: base-signoff release
 
 signoff: finish
 	@mkdir -p build
@@ -48,6 +48,17 @@ signoff: finish
 		cat build/base_signoff.log; \
 		$(MAKE) --no-print-directory eco-signoff || status=1; \
 		if [ $$status -eq 0 ]; then echo "signoff: both revisions pass"; else echo "signoff: FAIL, see the lines above"; fi; \
+		exit $$status
+
+# Sign both revisions off again with the release bars
+# The command compares a release with the figures in runs/signoff.csv and
+# will not write them in the same run, so record first
+# (make signoff SIGNOFF_FLAGS=--record) and commit runs/signoff.csv.
+release: finish eco-final
+	status=0; \
+		$(MAKE) --no-print-directory base-signoff SIGNOFF_FLAGS=--release || status=1; \
+		$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS=--release || status=1; \
+		if [ $$status -eq 0 ]; then echo "release: both revisions pass the release bars"; else echo "release: FAIL, see the lines above"; fi; \
 		exit $$status
 
 base-signoff:

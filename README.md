@@ -152,8 +152,10 @@ check (on the revision's RTL), the scan shift through every chain, the
 threshold-flavour share, insertion and port-register skew at SS, TT and FF,
 and the floorplan check (utilization, macros, pin sides, aspect, routing
 layers, M7 power share, scan chains). `make signoff SIGNOFF_FLAGS=--record`
-also writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS="--record
---release"` applies the release bars as well. On 12 threads on an idle
+also writes the figures to `runs/signoff.csv`. Once that file is committed,
+`make release` signs both built revisions off again with the release bars,
+which compare the figures with it; the command will not record and apply
+the release bars in one run. On 12 threads on an idle
 machine it takes about 4 h 40 min (run 15's stage times; see
 `runs/15_release_candidate.rst`), most of it in the two detailed routes.
 
