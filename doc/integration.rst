@@ -70,8 +70,8 @@ sign-off), 60 mA a rail. Spread over the 118 strap ends of a rail, that is
 sit, draws about twice the average power for its length, so its strap ends
 carry about 1 mA each. These currents are derived from the power, not read
 from the solver. With the block's own supply points fixed there, the static
-drop inside the block was 0.69 % on VDD and 0.76 % on VSS (run 13). The ECO
-revision draws 38.3 mW and drops at most 0.77 % (run 16).
+drop inside the block was 0.69 % on VDD and 0.76 % on VSS (runs 13 and
+20). The ECO revision draws 38.2 mW and drops at most 0.76 % (run 21).
 
 The memories draw the specification's power in this figure (4, 3, 2.5 and
 1.5 mW for the 256 x 128, 256 x 64, 128 x 64 and 64 x 64 macros). Sign-off
@@ -194,12 +194,11 @@ Parasitics             ``guillemot_rpe.spef``
 Constraints            ``guillemot_rpe_func.sdc``, ``guillemot_rpe_shift.sdc``
 =====================  =================================================
 
-The views were written from run 13's base layout, which is signed off, and
-from run 16's ECO layout, which is not (it misses setup by 127 ps and a slew
-limit; see the README). The two revisions' LEF abstracts are identical,
-byte for byte. Clock-to-output at the ports counts from the clock
+The views of release 1.0 were written from run 20's base layout and run
+21's ECO layout, both signed off. The two revisions' LEF abstracts are
+identical, byte for byte. Clock-to-output at the ports counts from the clock
 port through the block's tree: ``cand_valid`` at the smallest load takes
-463 ps at SS and 266 ps at FF in the base views, and 466 ps and 268 ps in
+463 ps at SS and 266 ps at FF in the base views, and 467 ps and 268 ps in
 the ECO's.
 
 The SRAMs inside have typical timing only, so the Liberty views of the block

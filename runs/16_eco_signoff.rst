@@ -33,8 +33,8 @@ printed in this run (43,176 removed) took the base's decap and fill cells
 for removed cells; ``eco/eco_count.tcl`` corrects that.
 
 The new cells lie at x 70 to 140 um around the array's accumulators and
-near the registers at the east end (``runs/layout_eco.png``: cells only,
-the new ones highlighted).
+near the registers at the east end (the picture of run 16 was replaced by
+run 21's in ``runs/layout_eco.png``).
 
 Sign-off
 --------

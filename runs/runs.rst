@@ -33,4 +33,6 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 17     42b4fcb  ECO global route       est+21.7  0         n/a       n/a       n/a     n/a         ``17_eco_placement.rst``
 18     5cd0c85  ECO global route       est+15.2  0         n/a       n/a       n/a     n/a         ``17_eco_placement.rst``
 19     c5d7f48  ECO global route       est+92.3  0         est+50.2  n/a       n/a     n/a         ``19_eco_predecoder.rst``
+20     de467c9  GDS and sign-off       +15.4     0         +17.6     0         0       14,335      ``20_release.rst``
+21     e256111  ECO GDS and sign-off   +12.0     0         +14.7     n/a       0       14,358      ``20_release.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================

@@ -25,55 +25,49 @@ The block comes in two revisions: the **base** revision, which truncates at
 requantization, and the **ECO** revision, which adds rounding to nearest
 behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 
-- The base revision is **signed off**. Run 13 built commit 25edf29 from a
-  clean clone to a routed GDS, and `make signoff` on that build from a
-  checkout of commit c8893a8 (no file that the flow reads changed in between)
-  printed `SIGNOFF PASS guillemot_rpe: 28 passed`, with every own check
-  passing. Run 15, a clean clone on 12 threads, repeated run 13's placed
-  database byte for byte before it was stopped.
-- The ECO revision is **not signed off**. Run 16 patched, placed and routed
-  it on run 13's layout (270 cells added, 0 moved, 5 removed, 0 resized; 0
-  router markers; equivalence, frozen tree, macros, pins and outline, LVS,
-  DRC and IR all pass), and its sign-off failed on setup (-127.3 ps, 92
-  endpoints; the five in the report are accumulator operands) and on slew at the new flop's scan enable (761 ps).
-  Both were taken off `signoff/pending` for the release run, which signs
-  the ECO off with nothing open. The fixes (scan enable
-  from the chain neighbour's branch, the load value built as a shared
-  predecoder, timing judged in a fresh session) have been judged at global
-  route only: 230 new cells and +92.3 ps at the changed endpoints (run 19,
-  commit c5d7f48). The ECO needs a detailed route and sign-off again.
-- Release 1.0 has not been made: `make signoff` now builds both revisions
-  from a clean checkout, but no such run has finished (run 15 was stopped),
-  and the ECO revision does not yet pass.
+**Release 1.0 is commit e256111, and both revisions are signed off in it.**
+A clean clone built the base revision to GDS on 12 threads (run 20), then
+made the ECO stage on that layout (run 21); see
+`runs/20_release.rst`. The base build repeats run 13 exactly (same placed
+database, final netlist and DEF).
 
-Hand-off views of both revisions were written from run 13's base layout and
-run 16's ECO layout (`make views`; see `doc/integration.rst`). The ECO's
-views are of a layout that is not signed off.
+- Base revision: `SIGNOFF PASS guillemot_rpe: 29 passed` with the release
+  bars, every figure within the record of run 13, and every own check
+  passing (run 20).
+- ECO revision: `SIGNOFF PASS guillemot_rpe_eco: 29 passed` in the recorded
+  run, then `SIGNOFF PASS guillemot_rpe_eco: 30 passed` with the release
+  bars against that record, with every own check passing, the scan shift through chain 7 and its new flop included
+  (run 21). The ECO adds 234 cells and moves none (5 removed, 0 resized);
+  its clock tree, macros, pins and outline are unchanged.
+- `signoff/pending` is empty.
+
+Hand-off views of both revisions were written from the release layouts
+(`make views`; see `doc/integration.rst`).
 
 | Target (the specification's) | Base revision: measured | ECO revision: measured | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout (run 13, 25edf29) | setup WNS -127.3 ps, 92 endpoints (run 16, 2ce0951) | base met; ECO **missed** |
-| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps (run 13) | hold WNS +14.4 ps (run 16) | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 13) | crossings and constrained pass (run 16) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 13) | sdc passes; slack fails on the accumulators only (run 16) | base met |
-| Slew at most 320 ps | electrical passes (run 13) | 761 ps at `u_registers.cfg_round/SE`, 544 ps at `hold24490/A` (run 16) | base met; ECO **missed** |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` (run 13) | tree unchanged (frozen check, run 16); clk insertion 315 ps on average at SS by sign-off | skew met; insertion 4 to 5 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 13) | 88.75 % with rounding on and off (run 16) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized, 62,791 placed at the end (run 13) | 46,620 synthesized, 63,056 placed (run 16) | met |
-| ECO: at most 300 cells added or moved; clock tree, macros, pins and outline kept | n/a | 270 added, 0 moved (5 removed, 0 resized); frozen check passes (run 16) | met |
-| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 16) | met |
-| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan (run 13) | same outline (run 16) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 13) | pins frozen (run 16) | met |
-| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (run 13) | 0 router markers after 7 passes (run 16) | met |
-| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap; 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.77 % at 38.3 mW (run 16) | met |
-| SLVT at most 28 % of cells | 2.0 % of 62,791 cells (run 13) | 2.0 % of 63,056 cells (run 16) | met |
-| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (run 13) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (run 16) | met |
-| Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (run 13) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (run 16) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (run 13) | the same (run 16) | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout (run 20, as run 13) | setup WNS +12.0 ps (run 21) | met |
+| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps (run 20) | hold WNS +14.7 ps (run 21) | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 20) | the same (run 21) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 20) | the same (run 21) | met |
+| Slew at most 320 ps | electrical passes (run 20) | electrical passes, worst 302.6 ps at SS (run 21) | met |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` (run 20) | tree unchanged (frozen check); clk skew 11.6 ps, insertion 315 ps on average (292 to 354) at SS (run 21) | skew met; insertion 4 to 5 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 20) | 88.75 % with rounding on and off (run 21) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized, 62,791 placed at the end (run 20) | 46,620 synthesized, 63,020 placed (run 21) | met |
+| ECO: at most 300 cells added or moved; clock tree, macros, pins and outline kept | n/a | 234 added, 0 moved (5 removed, 0 resized); frozen check passes (run 21) | met |
+| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 21) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan (run 20) | same outline (run 21) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 20) | pins frozen (run 21) | met |
+| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (run 20) | 0 router markers after 7 passes (run 21) | met |
+| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap (run 20); 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.70 % and 0.76 % at 38.2 mW (run 21) | met |
+| SLVT at most 28 % of cells | 2.0 % of 62,791 cells (run 20) | 2.0 % of 63,020 cells (run 21) | met |
+| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (run 20) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (run 21) | met |
+| Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (run 20) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (run 21) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (run 20) | the same (run 21) | met |
 
 Each run is listed in `runs/runs.rst` with its commit, and sign-off's main
-figures are in `runs/signoff.csv` (rows `guillemot_rpe` from run 13, rows
-`guillemot_rpe_eco` from run 16). Figures that touch the SRAM macros are
+figures are in `runs/signoff.csv` (rows `guillemot_rpe` from run 13, which
+run 20 matched, rows `guillemot_rpe_eco` from run 21). Figures that touch the SRAM macros are
 estimates, because their views are typical-only placeholders, and sign-off
 counts each macro at the specification's power through run-time copies of
 those views without their power tables (`flow/macro_views.tcl`).
@@ -155,9 +149,10 @@ layers, M7 power share, scan chains). `make signoff SIGNOFF_FLAGS=--record`
 also writes the figures to `runs/signoff.csv`. Once that file is committed,
 `make release` signs both built revisions off again with the release bars,
 which compare the figures with it; the command will not record and apply
-the release bars in one run. On 12 threads on an idle
-machine it takes about 4 h 40 min (run 15's stage times; see
-`runs/15_release_candidate.rst`), most of it in the two detailed routes.
+the release bars in one run. On 12 threads it takes about 4 h 40 min:
+2 h 13 min for the base to GDS, 1 h 55 min for the ECO stage and half an
+hour for the ECO's sign-off (runs 20 and 21), most of it in the two detailed
+routes. `make release` then takes about an hour.
 
 `make views` writes each revision's hand-off views into `build/views/base`
 and `build/views/eco`: GDS, LEF abstract, Liberty at the slow and fast
