@@ -19,7 +19,7 @@ the release bars by themselves, after a recorded run.
 Base revision (run 20)
 ----------------------
 
-The build repeats run 13 on 8 threads: ``3_place.odb``, ``6_final.v`` and
+The build repeats run 13, which ran on 8 threads: ``3_place.odb``, ``6_final.v`` and
 ``6_final.def`` have the same checksums, the router's passes gave the same
 counts (14,677 markers after the first, 0 after the seventh), and the views
 written from it equal run 13's except for the order of two lines of the

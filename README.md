@@ -36,8 +36,8 @@ database, final netlist and DEF).
   passing (run 20).
 - ECO revision: `SIGNOFF PASS guillemot_rpe_eco: 29 passed` in the recorded
   run, then `SIGNOFF PASS guillemot_rpe_eco: 30 passed` with the release
-  bars against that record, with every own check passing, the scan shift through chain 7 and its new flop included
-  (run 21). The ECO adds 234 cells and moves none (5 removed, 0 resized);
+  bars against that record, with every own check passing, the scan shift
+  through chain 7 and its new flop included (run 21). The ECO adds 234 cells and moves none (5 removed, 0 resized);
   its clock tree, macros, pins and outline are unchanged.
 - `signoff/pending` is empty.
 
