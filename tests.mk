@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/guillemot_rpe.toml
 
-.PHONY: model-check xprop function mutants ci placed-timing signoff
+.PHONY: model-check xprop reset-length function mutants ci placed-timing signoff
 
 # regenerate the test vectors and compare with the committed ones
 model-check:
@@ -11,6 +11,10 @@ model-check:
 # four-state simulation: no control output unknown after reset
 xprop:
 	bash tests/xprop/run.sh
+
+# the bench at the shortest resets, with synchronizers that resolve late
+reset-length:
+	bash tests/reset_length/run.sh
 
 # design description and testbench on the RTL
 function:
@@ -21,7 +25,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
 # everything that runs on each landing
-ci: model-check xprop mutants flow-ci
+ci: model-check xprop reset-length mutants flow-ci
 
 # timing of the globally placed database at both corners
 placed-timing:
@@ -64,5 +68,5 @@ release: finish eco-final
 base-signoff:
 	@echo "signoff: running every check on the base revision's final layout"
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=$$?; \
-		$(MAKE) --no-print-directory -k xprop scan-shift vt-share final-clock-report final-floorplan || status=1; \
+		$(MAKE) --no-print-directory -k xprop reset-length scan-shift vt-share final-clock-report final-floorplan || status=1; \
 		exit $$status

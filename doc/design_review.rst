@@ -252,3 +252,68 @@ requirements and the plan.
        strap lies within 1 um of its pin edge.
      - Pin access alone on run 13's placed database (no macro pin without
        an access point), then the routed layout's marker count.
+
+Release review
+--------------
+
+Release 1.0 (commit e256111) was read as a hand-off, and ``make signoff`` was
+run once from a clean checkout of it. The reading found one fault in the
+interface document and one check made too kind. Both are fixed in release
+1.1 without a change to the RTL, the constraints or the flow. The
+reset-length check found two further cases, which stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-1
+     - high
+     - The 40 ns minimum reset did not cover the weight FIFO's write-pointer
+       clear after a core reset alone. With ``core_rst`` late to rise and
+       early to fall, and ``u_core_rst_ring_sync`` late, the ring side clears
+       ``write_gray`` up to 40 ns after ``core_rst`` rose, and the clear
+       reaches the core's pointer synchronizer up to 2 ns after its first
+       sample. The core takes the old write pointer and writes a stale word
+       into a weight bank.
+     - The specification derives each reset's minimum from its worst case
+       ("Minimum reset length"): ``rst_n`` 60 ns and ``ring_rst_n`` 40 ns,
+       stated in the interface document. Every reset test of the bench runs
+       at these lengths.
+     - ``make reset-length`` (run 23): the 40 ns core reset with late
+       synchronizers and a 1.0 ns crossing delay fails at a candidate beat,
+       and every run at the new minimum passes. Bench runs ``min_reset``,
+       ``core_reset`` and ``ring_reset`` at the new lengths.
+   * - RR-2
+     - medium
+     - The ECO revision's ``[frozen]`` table excepted ``_*_``, which matches
+       every cell that synthesis named by a counter, most of the base's
+       gates among them, so a moved or resized gate there went unseen.
+     - The exception names the ten cells that the ECO changes on purpose,
+       with a reason for each (``signoff/guillemot_rpe_eco.toml``).
+     - Sign-off's frozen, goals and equiv checks on run 21's layout (run
+       24), with every excepted name matching a change.
+   * - RR-3
+     - medium, open
+     - With ``u_ring_rst_sync`` resolving late, the ring node also ignores
+       the word sampled on the third ``ring_clk`` edge after ``ring_rst_n``
+       rises, where the interface document promises only the first two. No
+       reset length covers it.
+     - None in release 1.1. The interface rule for the first words after a
+       ring reset needs the third edge too.
+     - Open runs of ``make reset-length``; ``signoff/pending``.
+   * - RR-4
+     - low, open
+     - A ``core_reset`` run with ``u_core_rst_ring_sync`` resolving at random
+       reads ``FRAME_COUNT`` as 3 in a ring cycle where ``STATUS.core_reset``
+       read 1. The run reads the two registers in two resets at one
+       alignment, and in the failing pair the synchronizer resolved at the
+       third edge in one reset and at the second in the other.
+     - None to the design. The bench can also read both registers in turn
+       within one reset (``+single_reset_reads``), which passes in random
+       mode but cannot judge a reset's first ring cycle.
+     - Open run of ``make reset-length``; ``signoff/pending``.

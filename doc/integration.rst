@@ -133,8 +133,10 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized
-inside. Hold each low for at least 40 ns with both clocks running. Either may
-be asserted alone. The effect of each is given in the interface document.
+inside. Either may be asserted alone. Hold each low, with both clocks
+running, for at least the minimum length that the interface document gives
+("Resets"). Release 1.1 raised the minimum for ``rst_n``, so check the SoC's
+reset sequencer against it. The effect of each reset is also given there.
 
 Timing budgets
 --------------

@@ -346,9 +346,21 @@ Resets
 
 Each reset input is sampled by a two-flop synchronizer in its own clock domain,
 so its effect starts and ends two or three edges of that clock after the pin
-changes. Each reset must be held low for at least four ``ring_clk`` periods
-(40 ns) with both clocks running. That covers the synchronizer of the other
-domain, which clears its side of the weight FIFO.
+changes. Hold the resets low with both clocks running, alone or together, for
+at least these times:
+
+==============  ========  =====================================================
+Pin             Minimum   Set by
+==============  ========  =====================================================
+``rst_n``       60 ns     the ring side's clear of the weight FIFO's write
+                          pointer, which must reach the core before the core
+                          leaves reset
+``ring_rst_n``  40 ns     the same clear, seen through ``abort``
+==============  ========  =====================================================
+
+A shorter ``rst_n`` pulse can leave the core with the old write pointer, so
+that it takes words that the reset should have dropped. The specification
+derives both figures ("Clocks and resets").
 
 =====================  ==========================================================================
 Reset                  Effect

@@ -207,6 +207,56 @@ FIFO. The ring reset seen in the core domain aborts the frame in progress
 (pyramid, sequencer, array control, requantizer, heatmap and the list being
 built), but lets a list that is being sent finish.
 
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The weight FIFO sets the minimum length of each reset. A reset clears the
+pointers on its own side at once, and the other side's pointers only after
+its synchronizer has passed the reset over. Each pointer synchronizer leaves
+reset with its own domain and samples the other side's pointer at its next
+edge, so the clear must reach that synchronizer before then, with a margin
+of one ``ring_clk`` period.
+
+The derivation uses the ``clk`` period Tc (1.0 ns), the ``ring_clk`` period
+Tr (10 ns) and the 1.0 ns maximum delay of every crossing path, Dx. A
+two-flop synchronizer's output follows its input at the second edge after
+the change, or at the third when the first stage resolves late, so after
+more than one and at most three periods of its clock. The reset pin goes low
+at 0 and high at L.
+
+=========================================  =====================================
+Event, core reset alone                    Time
+=========================================  =====================================
+``core_rst`` rises (``u_rst_sync``)        R, at most 3 Tc
+``core_rst_ring`` rises                    at most R + 3 Tr
+ring side clears ``write_gray``            C, one ``ring_clk`` edge later, at most 3 Tc + 4 Tr
+``core_rst`` falls                         F, after L + Tc
+``u_write_gray_sync`` first samples        S = F + Tc, after L + 2 Tc
+=========================================  =====================================
+
+The clear arrives at the core's synchronizer by C + Dx, so S - C - Dx > L -
+Tc - 4 Tr - Dx must be at least Tr, which gives L of at least 5 Tr + Tc + Dx
+= 52 ns. A 40 ns reset misses it by up to 2 ns when ``core_rst`` is late to
+rise and early to fall and ``u_core_rst_ring_sync`` resolves late. The other
+direction holds at any length, because the core clears its read pointer at F
++ Tc and the ring side's read-pointer synchronizer first samples more than 2
+Tr after F, after ``core_rst_ring`` has fallen.
+
+For the ring reset alone, ``ring_rst`` rises by 3 Tr, so the ring side clears
+``write_gray`` by 4 Tr. It falls after L + Tr, ``abort`` falls more than Tc
+later, and the core's synchronizer first samples after L + Tr + 2 Tc. L - 3 Tr
++ 2 Tc - Dx must be at least Tr, which gives 4 Tr - 2 Tc + Dx = 39 ns. The
+core clears its read pointer within 4 Tc of ``ring_rst`` rising, long before
+the ring side samples it again. When both resets are asserted together, every
+sampling edge comes no earlier and every clear no later than for either reset
+alone, so each pin held for its own minimum covers both. Either pulse is also
+long enough for the other domain's synchronizer to see it, which takes more
+than two periods of that clock.
+
+Rounded up to whole ``ring_clk`` periods, ``rst_n`` must stay low for six
+(60 ns) and ``ring_rst_n`` for four (40 ns). The interface document states
+these as the pins' minimum lengths.
+
 Clock gating is explicit. Accumulator entries, weight registers, list entries
 and staging registers are gated by ``rpe_clock_gate``, which wraps
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable.

@@ -22,9 +22,9 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    bit finished = 1'b0;
 +  int test_index = 0;
  
-   // Random numbers (own generator, so that every run repeats exactly)
-   int unsigned rng_state = 32'h2545_f491;
-@@ -162,7 +169,9 @@
+   // Shortest reset of each pin, and ring_clk edges that the ring node may
+   // take beyond two to enter or leave reset
+@@ -172,7 +179,9 @@
    // Test vectors
    //--------------------------------------------------------------------------
  
@@ -35,7 +35,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    bit case_loaded [CASES];
    int case_frames [CASES];
    int case_beats [CASES];
-@@ -902,7 +911,7 @@
+@@ -913,7 +922,7 @@
      if (addr == ADDR_CTRL)
        return 32'h0000_0001;
      if (addr == ADDR_FRAME_SHAPE)
@@ -44,7 +44,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      if (addr == ADDR_THRESHOLD)
        return 32'h0000_00ff;
      if (addr == ADDR_LAYERS)
-@@ -1474,10 +1483,15 @@
+@@ -1493,10 +1502,15 @@
  
    task automatic power_on_reset();
      realtime t;
@@ -61,7 +61,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      ring_rst_n = 1'b1;
      t = safe_time($realtime + 0.1 * (rnd() % 200));
      wait_until(t);
-@@ -1524,9 +1538,11 @@
+@@ -1557,9 +1571,11 @@
      int frames;
      longint span;
      real utilization;
@@ -73,7 +73,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      power_on_reset();
      reg_expect("ID", ADDR_ID, ID_VALUE, 32'hffff_ffff);
      program_case(CASE_WORKLOAD, 1'b1);
-@@ -1545,13 +1561,33 @@
+@@ -1578,13 +1594,33 @@
      utilization = real'(frames - 1) * real'(case_macs[CASE_WORKLOAD]) * 100.0 / (32.0 * real'(span));
      note($sformatf("%0d cycles from the first list's end to the last, %0d MACs per frame", span,
                     case_macs[CASE_WORKLOAD]));
@@ -108,7 +108,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    endtask
  
    task automatic test_small();
-@@ -1752,7 +1788,7 @@
+@@ -1785,7 +1821,7 @@
          read_wait(slots[i], value);
      end
      reg_expect("THRESHOLD after writing all ones", ADDR_THRESHOLD, 32'h0000_00ff, 32'hffff_ffff);
@@ -117,7 +117,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      reg_expect("unmapped register", 12'h013, 32'h0, 32'hffff_ffff);
      error_expect(4'h0, 4'hf);
  
-@@ -1971,9 +2007,11 @@
+@@ -2004,9 +2040,11 @@
      verify_config(CASE_TINY);
      frame_count_expect();
  
@@ -131,7 +131,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      error_expect(4'h0, 4'hf);
  
      note("weight load while CTRL.run is set and the engine waits for a frame");
-@@ -2515,6 +2553,146 @@
+@@ -2654,6 +2692,146 @@
      end
    endtask
  
@@ -200,7 +200,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 +
 +    note("ring reset alone returns bit 31 to 0");
 +    stop_engine();
-+    reset_pulse(RESET_RING, 40.0);
++    reset_pulse(RESET_RING);
 +    ring_cycles_wait(3);
 +    wait_stopped();
 +    reg_expect("FRAME_SHAPE after a ring reset", ADDR_FRAME_SHAPE, 32'h0, 32'hffff_ffff);
@@ -262,7 +262,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 +    note("core reset alone keeps bit 31");
 +    stop_engine();
 +    hint_core_reset = 2;
-+    reset_pulse(RESET_CORE, 40.0);
++    reset_pulse(RESET_CORE);
 +    ring_flush();
 +    wait_core_reset_seen(1'b0);
 +    hint_core_reset = 0;
@@ -278,7 +278,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    //--------------------------------------------------------------------------
    // Main
    //--------------------------------------------------------------------------
-@@ -2523,6 +2701,7 @@
+@@ -2662,6 +2840,7 @@
  
    initial begin : main
      string text;
@@ -286,7 +286,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
      for (int i = 0; i < 64; i++) begin
        reg_value[i] = 32'h0;
-@@ -2543,6 +2722,8 @@
+@@ -2682,6 +2861,8 @@
        list_done_cycle[i] = 0;
      for (int c = 0; c < CASES; c++)
        case_loaded[c] = 1'b0;
@@ -295,7 +295,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
      // Options
      $timeformat(-9, 1, " ns", 0);
-@@ -2566,10 +2747,19 @@
+@@ -2713,10 +2894,19 @@
        rng_state = 1;
      void'(rnd());
  
@@ -319,7 +319,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      if ($value$plusargs("watchdog_us=%s", text))
        watchdog_us = text.atoreal();
      note($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns at phase %0.1f ns", test_name, seed,
-@@ -2595,18 +2785,22 @@
+@@ -2743,18 +2933,22 @@
      join_none
  
      // Each test runs in a process of its own, which keeps the compiled bench small

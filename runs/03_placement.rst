@@ -22,8 +22,8 @@ R270 on the south) with their pin edges toward the middle of the strip. The
 two pyramid buffers stand upright at the west end with their pin edges facing
 each other across a 14 um channel, because two 128 x 64 regfiles on their side
 do not fit the 40 um pyramid region. Every macro has a 2 um halo and a 4 um
-soft blockage in front of its pin edge. The picture in ``layout_placed.png``
-shows each region's logic between its macros, and the array region is 41.4 %
+soft blockage in front of its pin edge. The picture of this placement showed each region's logic between its macros
+(it is no longer kept, see ``runs.rst``), and the array region is 41.4 %
 dense, below the 70 % that the specification keeps for the later ECO.
 
 The stock power grid generator cannot join M8 to M6 without straps on M7,

@@ -55,4 +55,4 @@ after that repair. The fix for the placed figure would be a repair step after
 detailed placement, or a faster adder in the RTL; neither has been tried.
 
 The die shrank with the area, and every floorplan check of CI still passes on
-this run. ``layout_placed.png`` is this run's detailed placement.
+this run.

@@ -45,8 +45,7 @@ SLVT cells                         39               78
 
 Legalization moved the repaired cells by a little and cost 0.9 ps, so one
 endpoint is 0.6 ps short. The hold misses on ``u_fmap0``'s write data remain
-for the hold repair after the clock tree. ``layout_placed.png`` is this run's
-detailed placement.
+for the hold repair after the clock tree.
 
 Own checks on this database
 ---------------------------

@@ -35,4 +35,22 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 19     c5d7f48  ECO global route       est+92.3  0         est+50.2  n/a       n/a     n/a         ``19_eco_predecoder.rst``
 20     de467c9  GDS and sign-off       +15.4     0         +17.6     0         0       14,335      ``20_release.rst``
 21     e256111  ECO GDS and sign-off   +12.0     0         +14.7     n/a       0       14,358      ``20_release.rst``
+22     de467c9  measured, no layout    +15.4     0         n/a       n/a       n/a     n/a         ``22_measurements.rst``
+23     1.1      reset-length bench     n/a       n/a       n/a       n/a       n/a     n/a         ``23_reset_length.rst``
+24     1.1      ECO frozen, equiv      n/a       n/a       n/a       n/a       n/a     n/a         ``24_release_1_1.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
+
+Pictures
+--------
+
+==========================  ==========================================================================
+File                        Drawn from
+==========================  ==========================================================================
+``layout_placed.png``       run 20's detailed placement (``3_place.odb``, the same database as run
+                            13's), routing layers hidden (``scripts/layout_image.tcl``,
+                            ``LAYOUT_CELLS_ONLY=1``)
+``layout_routed.png``       run 13's final layout without the M8 and M9 straps
+                            (``scripts/layout_image.tcl``), the same layout as run 20's
+``layout_eco.png``          run 21's final layout, the ECO's cells highlighted
+``layout_trial_final.png``  the trial layout of run 08
+==========================  ==========================================================================

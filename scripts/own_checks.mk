@@ -57,3 +57,26 @@ pin-access:
 		echo "$$line" | grep -Eq "= +0$$" || { echo "pin-access: FAIL, $$line"; exit 1; }; \
 	done
 	@echo "pin-access: PASS, every standard cell and macro pin has an access point"
+
+# Power by group, cells by origin and setup slack spread of a final layout.
+# The activity is the workload's, as the base revision's sign-off wrote it.
+MEASURE_RESULTS ?= $(OWN_CHECKS_RESULTS)
+MEASURE_LOGS ?= $(CURDIR)/build/flow/logs/asap7/guillemot_rpe/base
+MEASURE_ACTIVITY ?= $(CURDIR)/build/signoff/full/activity/activity.tcl
+MEASURE_MACRO_LIB ?= $(CURDIR)/build/macro_lib
+MEASURE_OUT ?= build/measure
+
+.PHONY: measure
+
+measure:
+	@mkdir -p $(MEASURE_OUT)
+	@echo "measure: cells by origin in $(MEASURE_RESULTS)"
+	set -o pipefail; MEASURE_RESULTS=$(MEASURE_RESULTS) MEASURE_LOGS=$(MEASURE_LOGS) \
+		openroad -exit -no_init -no_splash -threads 1 scripts/measure_cells.tcl 2>&1 | tee $(MEASURE_OUT)/cells.log
+	@echo "measure: power at SS on the workload"
+	set -o pipefail; MEASURE_RESULTS=$(MEASURE_RESULTS) MEASURE_ACTIVITY=$(MEASURE_ACTIVITY) MEASURE_MACRO_LIB=$(MEASURE_MACRO_LIB) \
+		openroad -exit -no_init -no_splash -threads 1 scripts/measure_power.tcl 2>&1 | grep -v STA-1212 | tee $(MEASURE_OUT)/power.log
+	@echo "measure: setup slack at SS"
+	set -o pipefail; MEASURE_RESULTS=$(MEASURE_RESULTS) MEASURE_OUT=$(MEASURE_OUT) \
+		openroad -exit -no_init -no_splash -threads 1 scripts/measure_slack.tcl 2>&1 | grep -v STA-1212 | tee $(MEASURE_OUT)/slack.log
+	@echo "measure: done, logs in $(MEASURE_OUT)"

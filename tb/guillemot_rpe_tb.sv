@@ -122,6 +122,16 @@ module guillemot_rpe_tb;
   int random_trials = 6;
   bit finished = 1'b0;
 
+  // Shortest reset of each pin, and ring_clk edges that the ring node may
+  // take beyond two to enter or leave reset
+  real core_reset_ns = 60.0;
+  real ring_reset_ns = 40.0;
+  int ring_sync_slack = 0;
+
+  // Read FRAME_COUNT and STATUS in the same core reset, for synchronizers
+  // that may resolve differently from one reset to the next
+  bit single_reset_reads = 1'b0;
+
   // Random numbers (own generator, so that every run repeats exactly)
   int unsigned rng_state = 32'h2545_f491;
 
@@ -872,6 +882,7 @@ module guillemot_rpe_tb;
   localparam int ST_WEIGHT = 5;
   localparam int ST_BAD = 6;
   localparam int ST_STRAY = 7;
+  localparam int ST_UNSURE = 8;
 
   int node_state = ST_HUNT;
   logic [11:0] node_addr = 12'h0;
@@ -974,7 +985,7 @@ module guillemot_rpe_tb;
     if (!run_clear_by_reset) begin
       if (d <= 3)
         return EXP_REFUSE;
-      if (d == 4)
+      if (d >= 4 && d <= 4 + ring_sync_slack)
         unknown = 1'b1;
     end
     if (weight) begin
@@ -1095,14 +1106,17 @@ module guillemot_rpe_tb;
     if (e < 4) begin
       care = 1'b0;
       read_capture(w.tag, 1'b1);
-    end else if (!ring_pin(e - 2)) begin
+    end else if (!ring_pin(e - 2) && !ring_pin(e - 2 - ring_sync_slack)) begin
       // The node is in reset: the word is lost
       model_reset(e);
       read_capture(w.tag, 1'b1);
-    end else if (!ring_pin(e - 1) || !ring_pin(e) || !ring_rst_n) begin
-      // The reset is taking hold: the word may pass or be lost
+    end else if (!ring_pin(e - 2 - ring_sync_slack) || !ring_pin(e - 2) || !ring_pin(e - 1) || !ring_pin(e) ||
+                 !ring_rst_n) begin
+      // The reset is taking hold or letting go: the word may pass or be lost
       care = 1'b0;
       node_state = ST_HUNT;
+      if (w.valid && w.sop && ring_pin(e - 2) && ring_pin(e - 1) && ring_pin(e) && ring_rst_n)
+        node_state = ST_UNSURE;
       read_capture(w.tag, 1'b1);
     end else if (w.valid) begin
       previous_state = node_state;
@@ -1166,6 +1180,10 @@ module guillemot_rpe_tb;
             set_error(ERR_RING, 2);
             node_state = ST_STRAY;
           end
+          ST_UNSURE: begin
+            // The packet's header may have come too early after a ring reset
+            care = 1'b0;
+          end
           default: ;
         endcase
         read_capture(w.tag, previous_state != ST_READ);
@@ -1183,7 +1201,8 @@ module guillemot_rpe_tb;
       else if (want_valid && ((ring_out_data ^ want_data) & want_mask) != 32'h0)
         fail($sformatf("ring output for the word sampled at ring edge %0d (0x%08x): data 0x%08x, expected 0x%08x under mask 0x%08x",
                        e, w.data, ring_out_data, want_data, want_mask));
-      else if (!want_valid && ring_out_data != 32'h0 && ring_pin(e - 2) && ring_pin(e - 3))
+      else if (!want_valid && ring_out_data != 32'h0 && ring_pin(e - 2) && ring_pin(e - 3) &&
+               ring_pin(e - 3 - ring_sync_slack))
         fail($sformatf("idle ring output cycle with data 0x%08x", ring_out_data));
     end
   endfunction
@@ -1199,10 +1218,10 @@ module guillemot_rpe_tb;
     n = ring_edge;
 
     // Output rules while the node is in reset
-    if (!finished && n >= 3 && !ring_pin(n - 2)) begin
+    if (!finished && n >= 3 && !ring_pin(n - 2) && !ring_pin(n - 2 - ring_sync_slack)) begin
       if (ring_out_valid || ring_out_sop)
         fail("ring_out_valid or ring_out_sop high while the ring node is in reset");
-      else if (ring_out_data != 32'h0 && !ring_pin(n - 3))
+      else if (ring_out_data != 32'h0 && !ring_pin(n - 3) && !ring_pin(n - 3 - ring_sync_slack))
         fail("ring_out_data not zero while the ring node is in reset");
     end
 
@@ -1486,8 +1505,8 @@ module guillemot_rpe_tb;
     hint_core_reset = 0;
   endtask
 
-  // A reset pulse of either or both pins, starting now
-  task automatic reset_pulse(input int kind, input realtime length);
+  // A reset of either or both pins, starting now, each pin held for its own length
+  task automatic reset_pulse(input int kind);
     realtime start;
     start = safe_time($realtime);
     wait_until(start);
@@ -1495,19 +1514,33 @@ module guillemot_rpe_tb;
       rst_n = 1'b0;
     if ((kind & RESET_RING) != 0)
       ring_rst_n = 1'b0;
-    wait_until(safe_time(start + length));
-    if ((kind & RESET_CORE) != 0)
-      rst_n = 1'b1;
-    if ((kind & RESET_RING) != 0)
+
+    // Release the shorter reset first
+    if ((kind & RESET_RING) != 0 && ((kind & RESET_CORE) == 0 || ring_reset_ns <= core_reset_ns)) begin
+      wait_until(safe_time(start + ring_reset_ns));
       ring_rst_n = 1'b1;
+    end
+    if ((kind & RESET_CORE) != 0) begin
+      wait_until(safe_time(start + core_reset_ns));
+      rst_n = 1'b1;
+    end
+    if ((kind & RESET_RING) != 0 && !ring_rst_n) begin
+      wait_until(safe_time(start + ring_reset_ns));
+      ring_rst_n = 1'b1;
+    end
   endtask
 
   function automatic string kind_name(input int kind);
     case (kind)
-      RESET_CORE: return "core reset";
-      RESET_RING: return "ring reset";
-      default: return "both resets";
+      RESET_CORE: return $sformatf("a core reset of %0.1f ns", core_reset_ns);
+      RESET_RING: return $sformatf("a ring reset of %0.1f ns", ring_reset_ns);
+      default: return $sformatf("both resets, core %0.1f ns and ring %0.1f ns", core_reset_ns, ring_reset_ns);
     endcase
+  endfunction
+
+  // Ring cycles that cover the ring reset
+  function automatic int ring_reset_cycles();
+    return int'($ceil(ring_reset_ns / ring_period - 0.001));
   endfunction
 
   task automatic run_frames(input int c, input int first, input int count, input int limit_cycles);
@@ -1649,7 +1682,7 @@ module guillemot_rpe_tb;
     words[3] = 32'h0000_005a;
     words[4] = header(NODE_ID, OP_WRITE, ADDR_LAYERS);
     gaps = rnd_range(0, 2);
-    low = rnd_range(4, 6);
+    low = rnd_range(ring_reset_cycles(), ring_reset_cycles() + 2);
     ring_flush();
 
     // Another node's packet runs into the reset as well
@@ -2016,25 +2049,25 @@ module guillemot_rpe_tb;
     error_expect(4'h0, 4'hf);
   endtask
 
-  // Read one register back to back across a 40 ns core reset. The reset falls
-  // at a fixed offset from a marked ring word, so two calls with one offset see
-  // the same alignment of both clocks.
+  // Read one register back to back across a core reset of the shortest
+  // length. The reset falls at a fixed offset from a marked ring word, so two
+  // calls with one offset see the same alignment of both clocks.
   localparam int READS_AROUND = 10;
 
-  task automatic reads_around_core_reset(input logic [11:0] addr, input int offset_ns, input int marker,
-                                         output logic [31:0] values [READS_AROUND]);
+  task automatic reads_around_core_reset(input logic [11:0] addr, input logic [11:0] odd_addr, input int offset_ns,
+                                         input int marker, output logic [31:0] values [READS_AROUND]);
     int slots [READS_AROUND];
     realtime fall;
     ring_flush();
     ring_push(1'b1, header(8'h22, OP_WRITE, 12'h000), 0, EXP_AUTO, marker);
     for (int i = 0; i < READS_AROUND; i++)
-      slots[i] = read_push(addr);
+      slots[i] = read_push((i % 2 == 0) ? addr : odd_addr);
     while (marker_seen != marker)
       @(negedge ring_clk);
     fall = safe_time(marker_time + 20.0 + real'(offset_ns));
     wait_until(fall);
     rst_n = 1'b0;
-    wait_until(safe_time(fall + 40.0));
+    wait_until(safe_time(fall + core_reset_ns));
     rst_n = 1'b1;
     for (int i = 0; i < READS_AROUND; i++)
       read_wait(slots[i], values[i]);
@@ -2071,8 +2104,8 @@ module guillemot_rpe_tb;
         run_frames(CASE_BLOCKS, 0, 2, 100000);
         frame_count_expect();
         count_before = 32'(bench_frame_count);
-        reads_around_core_reset(ADDR_FRAME_COUNT, offset, 200 + 2 * offset, count);
-        reads_around_core_reset(ADDR_STATUS, offset, 201 + 2 * offset, status);
+        reads_around_core_reset(ADDR_FRAME_COUNT, ADDR_FRAME_COUNT, offset, 200 + 2 * offset, count);
+        reads_around_core_reset(ADDR_STATUS, ADDR_STATUS, offset, 201 + 2 * offset, status);
         for (int i = 0; i < READS_AROUND; i++) begin
           cycle = 2 * i + 1 - pass;
           count_cycle[cycle] = count[i];
@@ -2122,10 +2155,70 @@ module guillemot_rpe_tb;
     error_expect(4'h0, 4'hf);
   endtask
 
+  // The same rule judged inside each reset, from STATUS and FRAME_COUNT read
+  // in turn. A FRAME_COUNT read between two STATUS reads of 0 and 1 may see
+  // the reset start, so it may return the old count or 0.
+  task automatic frame_count_within_core_reset();
+    logic [31:0] values [READS_AROUND];
+    logic [31:0] count_before;
+    bit seen;
+    bit later;
+    int first_seen;
+    int last_seen;
+
+    note("FRAME_COUNT and STATUS read in turn across a core reset, swept over 40 ns");
+    build_block_case();
+    stop_engine();
+    program_case(CASE_BLOCKS, 1'b1);
+    run_set(1'b1);
+    for (int offset = 0; offset < 40; offset++) begin
+      run_frames(CASE_BLOCKS, 0, 2, 100000);
+      frame_count_expect();
+      count_before = 32'(bench_frame_count);
+      reads_around_core_reset(ADDR_STATUS, ADDR_FRAME_COUNT, offset, 400 + offset, values);
+
+      // Find the STATUS reads that see the reset
+      first_seen = -1;
+      last_seen = -1;
+      for (int i = 0; i < READS_AROUND; i += 2)
+        if (values[i][2]) begin
+          if (first_seen < 0)
+            first_seen = i;
+          else if (last_seen != i - 2)
+            fail($sformatf("STATUS.core_reset read 1, 0 and 1 again across one core reset at offset %0d ns", offset));
+          last_seen = i;
+        end
+      if (first_seen < 2 || last_seen > READS_AROUND - 4)
+        fail($sformatf("the reads at offset %0d ns did not reach from before to past the end of the core reset",
+                       offset));
+
+      // Judge each FRAME_COUNT read by the STATUS reads around it
+      for (int i = 1; i < READS_AROUND; i += 2) begin
+        seen = first_seen >= 0 && first_seen < i;
+        later = i + 1 < READS_AROUND && values[i + 1][2];
+        if (seen && values[i] != 32'h0)
+          fail($sformatf("FRAME_COUNT read %0d in read %0d at offset %0d ns, after STATUS.core_reset read 1",
+                         values[i], i, offset));
+        else if (!seen && !later && i < first_seen && values[i] != count_before)
+          fail($sformatf("FRAME_COUNT read %0d in read %0d at offset %0d ns, before the core reset, where the count is %0d",
+                         values[i], i, offset, count_before));
+        else if (!seen && later && values[i] != count_before && values[i] != 32'h0)
+          fail($sformatf("FRAME_COUNT read %0d in read %0d at offset %0d ns, as the core reset starts, neither %0d nor 0",
+                         values[i], i, offset, count_before));
+      end
+      note($sformatf("offset %0d ns: STATUS.core_reset reads 1 in reads %0d to %0d of %0d", offset, first_seen,
+                     last_seen, READS_AROUND));
+    end
+    frame_count_expect();
+    stop_engine();
+    error_expect(4'h0, 4'hf);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] threshold;
     logic [127:0] poison;
+    realtime fall;
 
     load_case(CASE_SMALL);
     power_on_reset();
@@ -2171,13 +2264,14 @@ module guillemot_rpe_tb;
     pix_gap_pct = 10;
     frame_push(CASE_SMALL, 2, 1'b0, FAULT_NONE, -1);
     wait_pixels_taken(pix_beats_accepted + case_beats[CASE_SMALL] / 2, 20000);
-    wait_until(safe_time($realtime + 0.1 * (rnd() % 10)));
+    fall = safe_time($realtime + 0.1 * (rnd() % 10));
+    wait_until(fall);
     rst_n = 1'b0;
     pix_abort_request = 1'b1;
     core_cycles_wait(4);
     pix_gap_pct = 0;
     frame_push(CASE_SMALL, 0, 1'b0, FAULT_NONE, -1);
-    wait_until(safe_time($realtime + 45.0));
+    wait_until(safe_time(fall + core_reset_ns));
     list_push(CASE_SMALL, 0);
     rst_n = 1'b1;
     wait_lists(100000);
@@ -2194,7 +2288,7 @@ module guillemot_rpe_tb;
     hint_core_reset = 2;
     // Assert while the first data word is driven, so the ring side sees the reset at the last one
     wait_until(safe_time(marker_time + ring_period + 0.1 * (rnd() % 30)));
-    reset_pulse(RESET_CORE, 40.0);
+    reset_pulse(RESET_CORE);
     ring_flush();
     wait_core_reset_seen(1'b0);
     hint_core_reset = 0;
@@ -2212,7 +2306,7 @@ module guillemot_rpe_tb;
     frame_push(CASE_SMALL, 2, 1'b1, FAULT_NONE, -1);
     wait_list_beats(4, 100000);
     wait_until(safe_time($realtime + 0.1 * (rnd() % 10)));
-    reset_pulse(RESET_CORE, 40.0);
+    reset_pulse(RESET_CORE);
     core_cycles_wait(4);
     if (list_queue.size() != 0)
       fail("the candidate list survived a core reset in the bench");
@@ -2225,7 +2319,10 @@ module guillemot_rpe_tb;
     stop_engine();
     error_expect(4'h0, 4'hf);
 
-    frame_count_across_core_reset();
+    if (single_reset_reads)
+      frame_count_within_core_reset();
+    else
+      frame_count_across_core_reset();
   endtask
 
   task automatic test_ring_reset();
@@ -2295,7 +2392,7 @@ module guillemot_rpe_tb;
     while (marker_seen != 9)
       @(negedge ring_clk);
     wait_until($realtime + 0.1 * (rnd() % 100));
-    reset_pulse(RESET_RING, 40.0);
+    reset_pulse(RESET_RING);
     ring_tx.delete();
     ring_cycles_wait(3);
     wait_stopped();
@@ -2457,7 +2554,7 @@ module guillemot_rpe_tb;
     while (marker_seen != marker)
       @(negedge ring_clk);
     wait_until(safe_time(marker_time + offset));
-    reset_pulse(RESET_CORE, 40.0);
+    reset_pulse(RESET_CORE);
     ring_flush();
     wait_core_reset_seen(1'b0);
     hint_core_reset = 0;
@@ -2499,7 +2596,7 @@ module guillemot_rpe_tb;
     order = rnd_range(0, 2);
     for (int trial = 0; trial < random_trials; trial++) begin
       kind = kinds[(trial + order) % 3];
-      note($sformatf("random traffic, then %s for 40 ns", kind_name(kind)));
+      note($sformatf("random traffic, then %s", kind_name(kind)));
       run_set(1'b1);
       pix_gap_pct = 30;
       cand_ready_pct = 60;
@@ -2513,7 +2610,7 @@ module guillemot_rpe_tb;
       traffic_on = 1'b0;
       if ((kind & RESET_CORE) != 0)
         hint_core_reset = 2;
-      reset_pulse(kind, 40.0);
+      reset_pulse(kind);
       pixel_abort();
       if (kind == RESET_RING) begin
         lists_make_optional();
@@ -2528,7 +2625,7 @@ module guillemot_rpe_tb;
       if ((sweep_kinds & (1 << pick)) == 0)
         continue;
       for (int k = 0; k <= 8; k++) begin
-        note($sformatf("%s for 40 ns at ring cycle %0d of a weight word", kind_name(kind), k));
+        note($sformatf("%s at ring cycle %0d of a weight word", kind_name(kind), k));
         weight_push(last, poison, EXP_AUTO, 0);
         ring_flush();
         weight_push(last, weight_mem[CASE_TINY * MAX_WEIGHTS + last], EXP_AUTO, 100 + k);
@@ -2538,7 +2635,7 @@ module guillemot_rpe_tb;
           hint_core_reset = 2;
         offset = k * ring_period + 0.1 * rnd_range(1, 99);
         wait_until(safe_time(marker_time + offset));
-        reset_pulse(kind, 40.0);
+        reset_pulse(kind);
         recover(kind, 1'b1, (k == 0) ? 1 : 2, 1'b0);
       end
     end
@@ -2546,7 +2643,7 @@ module guillemot_rpe_tb;
     // Sweep a core reset over a weight word at every position of the FIFO,
     // including the one whose write pointer wraps to the read pointer's reset value
     if ((sweep_kinds & 1) != 0) begin
-      reset_pulse(RESET_CORE, 40.0);
+      reset_pulse(RESET_CORE);
       ring_flush();
       wait_core_reset_seen(1'b0);
       fifo_pointer = 0;
@@ -2603,6 +2700,14 @@ module guillemot_rpe_tb;
       ;
     if ($value$plusargs("random_trials=%d", random_trials))
       ;
+    if ($value$plusargs("core_reset_ns=%s", text))
+      core_reset_ns = text.atoreal();
+    if ($value$plusargs("ring_reset_ns=%s", text))
+      ring_reset_ns = text.atoreal();
+    if ($test$plusargs("single_reset_reads"))
+      single_reset_reads = 1'b1;
+    if ($value$plusargs("ring_sync_slack=%d", ring_sync_slack))
+      ;
     rng_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (rng_state == 0)
       rng_state = 1;
@@ -2616,6 +2721,7 @@ module guillemot_rpe_tb;
       watchdog_us = text.atoreal();
     note($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns at phase %0.1f ns", test_name, seed,
                    clk_period, ring_period, ring_phase));
+    note($sformatf("core reset %0.1f ns, ring reset %0.1f ns", core_reset_ns, ring_reset_ns));
 
     // Clocks and watchdog
     fork

@@ -39,10 +39,42 @@ database, final netlist and DEF).
   bars against that record, with every own check passing, the scan shift
   through chain 7 and its new flop included (run 21). The ECO adds 234 cells and moves none (5 removed, 0 resized);
   its clock tree, macros, pins and outline are unchanged.
-- `signoff/pending` is empty.
+- `signoff/pending` was empty at release 1.0.
 
 Hand-off views of both revisions were written from the release layouts
 (`make views`; see `doc/integration.rst`).
+
+### Changes in release 1.1
+
+Release 1.1 changes no layout. The RTL, the constraints and the flow are
+those of release 1.0, and both revisions are built and signed off again from
+a clean checkout.
+
+- **Reset length (integration).** A 40 ns `rst_n` pulse could leave the core
+  with the weight FIFO's old write pointer, so that it wrote a stale word into
+  a weight bank (design review, RR-1). Hold `rst_n` low for at least 60 ns
+  and `ring_rst_n` for at least 40 ns, with both clocks running
+  (`doc/interface.rst`, "Resets"; derived in the specification, "Minimum
+  reset length"). Check the SoC's reset sequencer against the new `rst_n`
+  figure. Every reset test of the bench runs at these lengths.
+- **Reset-length check.** `make reset-length` runs the bench with a
+  synchronizer model that resolves chosen synchronizers at the third edge and
+  delays the pointer crossings by 1.0 ns. It shows the fault at 40 ns and
+  passes every run at the new lengths (run 23). It runs in `make ci` and in
+  the base revision's own checks.
+- **Open items.** The same check found two cases that stay open in
+  `signoff/pending`: a late ring reset synchronizer also drops the ring word
+  on the third edge after `ring_rst_n` rises, where the interface document
+  promises only the first two, and no reset length covers it (RR-3); and a
+  `core_reset` run with a randomly resolving `u_core_rst_ring_sync` fails a
+  `FRAME_COUNT` check that pairs reads from two resets, which then resolved
+  differently (RR-4). Reads within one reset pass in that mode.
+- **ECO frozen check.** The ECO configuration no longer excepts every
+  counter-named cell from `[frozen]`. It names the ten cells that the ECO
+  changes on purpose, each with its reason (RR-2, run 24).
+- **Measurements.** Power by group, cells by origin and the setup slack
+  spread of release 1.0's base layout, with the scripts that made them
+  (`make measure`, `runs/22_measurements.rst`).
 
 | Target (the specification's) | Base revision: measured | ECO revision: measured | State |
 |---|---|---|---|
@@ -62,6 +94,7 @@ Hand-off views of both revisions were written from the release layouts
 | Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap (run 20); 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.70 % and 0.76 % at 38.2 mW (run 21) | met |
 | SLVT at most 28 % of cells | 2.0 % of 62,791 cells (run 20) | 2.0 % of 63,020 cells (run 21) | met |
 | Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (run 20) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (run 21) | met |
+| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | bench at the new lengths; `make reset-length` passes every run at them and shows the fault at 40 ns (run 23) | bench at the new lengths (run 23) | met, with RR-3 and RR-4 open in `signoff/pending` |
 | Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (run 20) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (run 21) | met |
 | DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (run 20) | the same (run 21) | met |
 
@@ -120,7 +153,7 @@ Python 3. Only `signoff run ... SIGNOFF PASS` counts as signed off.
     make ci
 
 It regenerates the test cases and compares them with the committed ones, runs
-the four-state reset check, runs `signoff` on the design description, the
+the four-state reset check and the reset-length check, runs `signoff` on the design description, the
 testbench, coverage and the mutants, takes the design through synthesis, floorplan and
 global placement, checks the placed database for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, runs
@@ -142,17 +175,21 @@ the ECO stage on the base's final layout, with the base's sign-off running
 beside the ECO stage, then the ECO's sign-off. Each revision gets the
 sign-off command (`signoff/guillemot_rpe.toml`, `signoff/guillemot_rpe_eco.toml`)
 and the project's own checks on its final layout: the four-state reset
-check (on the revision's RTL), the scan shift through every chain, the
+check (on the revision's RTL), the reset-length check (base revision), the scan shift through every chain, the
 threshold-flavour share, insertion and port-register skew at SS, TT and FF,
 and the floorplan check (utilization, macros, pin sides, aspect, routing
 layers, M7 power share, scan chains). `make signoff SIGNOFF_FLAGS=--record`
 also writes the figures to `runs/signoff.csv`. Once that file is committed,
 `make release` signs both built revisions off again with the release bars,
 which compare the figures with it; the command will not record and apply
-the release bars in one run. On 12 threads it takes about 4 h 40 min:
-2 h 13 min for the base to GDS, 1 h 55 min for the ECO stage and half an
-hour for the ECO's sign-off (runs 20 and 21), most of it in the two detailed
-routes. `make release` then takes about an hour.
+the release bars in one run. On 12 threads `make signoff` took about 4 h
+40 min on the machine of runs 20 and 21 (2 h 13 min for the base to GDS,
+1 h 55 min for the ECO stage and half an hour for the ECO's sign-off), most
+of it in the two detailed routes. The time varies with the machine and its
+load. `make release` then takes about an hour.
+
+`make measure` measures a final layout (power by group, cells by origin,
+setup slack spread) into `build/measure`; see `runs/22_measurements.rst`.
 
 `make views` writes each revision's hand-off views into `build/views/base`
 and `build/views/eco`: GDS, LEF abstract, Liberty at the slow and fast
