@@ -10,6 +10,10 @@ namespace eval eco {
 
 # Choose a set of random patterns and forget every signature
 # The patterns of a seed are kept, so a seed gives the same values again.
+# Each leaf's patterns come from a generator started from the seed and the
+# leaf's name, so that they do not depend on the clock (Tcl seeds rand()
+# from it unless srand() is called) or on the order of the requests, and
+# the stage makes the same layout in every run.
 proc eco::reseed {seed} {
   variable current_seed $seed
   foreach tag [namespace children ::eco] {
@@ -22,6 +26,7 @@ proc eco::leaf_value {key} {
   variable width
   variable current_seed
   if {![info exists leaf($current_seed,$key)]} {
+    expr {srand([zlib crc32 "$current_seed,$key"] & 0x7fffffff)}
     set value 0
     for {set word 0} {$word < $width / 32} {incr word} {
       set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
