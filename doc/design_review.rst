@@ -260,7 +260,9 @@ Release 1.0 (commit e256111) was read as a hand-off, and ``make signoff`` was
 run once from a clean checkout of it. The reading found one fault in the
 interface document and one check made too kind. Both are fixed in release
 1.1 without a change to the RTL, the constraints or the flow. The
-reset-length check found two further cases, which stay open.
+reset-length check found two further cases, which stay open. The release
+run found that the ECO stage did not repeat itself, and its one script fix
+is in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +319,18 @@ reset-length check found two further cases, which stay open.
        within one reset (``+single_reset_reads``), which passes in random
        mode but cannot judge a reset's first ring cycle.
      - Open run of ``make reset-length``; ``signoff/pending``.
+   * - RR-5
+     - medium
+     - The ECO stage drew its random simulation patterns from Tcl's
+       ``rand()`` without a seed, and Tcl seeds it from the clock. Which
+       layout nets the stage reuses for the patched logic depends on those
+       patterns, so the same inputs gave different layouts: run 25 reused 16
+       nets and added an ``AND5x1`` (230 cells), where another run of the
+       stage's first half on the same databases reused 13 and added 229, as
+       run 21 had. Release 1.0's ECO layout could not be shown to rebuild.
+     - Each leaf's patterns come from a generator started from the seed and
+       the leaf's name (``eco/netlist_compare.tcl``), so a run no longer
+       depends on the clock or on the order of requests.
+     - Two runs of the first half with the fix gave the same databases, and
+       run 26 rebuilt the ECO layout with the fix: its final netlist and DEF
+       equal run 21's.

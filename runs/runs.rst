@@ -36,8 +36,12 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 20     de467c9  GDS and sign-off       +15.4     0         +17.6     0         0       14,335      ``20_release.rst``
 21     e256111  ECO GDS and sign-off   +12.0     0         +14.7     n/a       0       14,358      ``20_release.rst``
 22     de467c9  measured, no layout    +15.4     0         n/a       n/a       n/a     n/a         ``22_measurements.rst``
-23     1.1      reset-length bench     n/a       n/a       n/a       n/a       n/a     n/a         ``23_reset_length.rst``
-24     1.1      ECO frozen, equiv      n/a       n/a       n/a       n/a       n/a     n/a         ``24_release_1_1.rst``
+23     aa39383  reset-length bench     n/a       n/a       n/a       n/a       n/a     n/a         ``23_reset_length.rst``
+24     aa39383  ECO frozen, equiv      n/a       n/a       n/a       n/a       n/a     n/a         ``24_release_1_1.rst``
+25     aa39383  GDS and sign-off       +15.4     0         +17.6     0         0       14,335      ``24_release_1_1.rst``
+25     aa39383  ECO GDS, not repeated  n/a       n/a       n/a       n/a       0       n/a         ``24_release_1_1.rst``
+26     c099db8  ECO GDS and sign-off   +12.0     0         +14.7     n/a       0       14,358      ``24_release_1_1.rst``
+27     c099db8  release bars, both     n/a       n/a       n/a       n/a       n/a     n/a         ``24_release_1_1.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
 
 Pictures

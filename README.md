@@ -25,30 +25,46 @@ The block comes in two revisions: the **base** revision, which truncates at
 requantization, and the **ECO** revision, which adds rounding to nearest
 behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 
-**Release 1.0 is commit e256111, and both revisions are signed off in it.**
-A clean clone built the base revision to GDS on 12 threads (run 20), then
-made the ECO stage on that layout (run 21); see
-`runs/20_release.rst`. The base build repeats run 13 exactly (same placed
-database, final netlist and DEF).
+**Release 1.1 is commit c099db8, and both revisions are signed off in it.**
+A clean clone of commit aa39383 built the base revision to GDS on 12
+threads and signed it off (run 25). Its ECO stage did not repeat release
+1.0's layout, because the stage's random patterns were not seeded (design
+review, RR-5). Commit c099db8 seeds them; the clone was moved on to it and
+`make signoff` found every base stage up to date, signed the base off again
+and made the ECO stage anew (run 26). The figures did not move, so
+`runs/signoff.csv` is release 1.0's, and `make release`'s two steps ran
+with the release bars (run 27). See `runs/24_release_1_1.rst`.
 
-- Base revision: `SIGNOFF PASS guillemot_rpe: 29 passed` with the release
-  bars, every figure within the record of run 13, and every own check
-  passing (run 20).
-- ECO revision: `SIGNOFF PASS guillemot_rpe_eco: 29 passed` in the recorded
-  run, then `SIGNOFF PASS guillemot_rpe_eco: 30 passed` with the release
-  bars against that record, with every own check passing, the scan shift
-  through chain 7 and its new flop included (run 21). The ECO adds 234 cells and moves none (5 removed, 0 resized);
-  its clock tree, macros, pins and outline are unchanged.
-- `signoff/pending` was empty at release 1.0.
+Both layouts equal release 1.0's: the base's placed database, final netlist
+and DEF, and the ECO's final netlist and DEF, have the checksums of runs 20
+and 21.
 
-Hand-off views of both revisions were written from the release layouts
-(`make views`; see `doc/integration.rst`).
+- Base revision: `SIGNOFF PASS guillemot_rpe: 28 passed` in the recorded
+  run, which wrote the base's figures unchanged (runs 25 and 26), then
+  `SIGNOFF PASS guillemot_rpe: 29 passed` with the release bars (run 27),
+  every own check passing in each.
+- ECO revision: `SIGNOFF PASS guillemot_rpe_eco: 29 passed` in the
+  recorded run, which wrote the ECO's figures unchanged (run 26), then
+  `SIGNOFF PASS guillemot_rpe_eco: 30 passed` with the release bars (run
+  27), every own check passing in each and the frozen check passing with
+  the ten named exceptions. The ECO adds 234 cells and moves none (5
+  removed, 0 resized); its clock tree, macros, pins and outline are
+  unchanged.
+- `signoff/pending` holds two rows, both under the project's own keys and
+  both from the reset-length check (RR-3 and RR-4, below). The sign-off
+  command's own items are all closed. The reset-length check passes with
+  the three runs of those rows failing as listed.
+
+Release 1.0 was commit e256111 (runs 20 and 21, `runs/20_release.rst`).
+Hand-off views were written from release 1.0's layouts (`make views`; see
+`doc/integration.rst`). Release 1.1's layouts are the same, and the views
+were not written again.
 
 ### Changes in release 1.1
 
-Release 1.1 changes no layout. The RTL, the constraints and the flow are
-those of release 1.0, and both revisions are built and signed off again from
-a clean checkout.
+Release 1.1 changes no layout. The RTL and the constraints are those of
+release 1.0, the flow differs only in how the ECO stage seeds its random
+patterns, and both revisions were built and signed off again.
 
 - **Reset length (integration).** A 40 ns `rst_n` pulse could leave the core
   with the weight FIFO's old write pointer, so that it wrote a stale word into
@@ -72,35 +88,42 @@ a clean checkout.
 - **ECO frozen check.** The ECO configuration no longer excepts every
   counter-named cell from `[frozen]`. It names the ten cells that the ECO
   changes on purpose, each with its reason (RR-2, run 24).
+- **ECO stage repeats itself.** The script that matches the patched logic to
+  the layout's nets by simulation drew its patterns from an unseeded
+  generator, so the ECO stage could give a different layout on the same
+  inputs (RR-5). Each input's patterns now come from the seed and the
+  input's name; with them the stage rebuilt release 1.0's ECO layout
+  (run 26).
 - **Measurements.** Power by group, cells by origin and the setup slack
   spread of release 1.0's base layout, with the scripts that made them
   (`make measure`, `runs/22_measurements.rst`).
 
 | Target (the specification's) | Base revision: measured | ECO revision: measured | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout (run 20, as run 13) | setup WNS +12.0 ps (run 21) | met |
-| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps (run 20) | hold WNS +14.7 ps (run 21) | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 20) | the same (run 21) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 20) | the same (run 21) | met |
-| Slew at most 320 ps | electrical passes (run 20) | electrical passes, worst 302.6 ps at SS (run 21) | met |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` (run 20) | tree unchanged (frozen check); clk skew 11.6 ps, insertion 315 ps on average (292 to 354) at SS (run 21) | skew met; insertion 4 to 5 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 20) | 88.75 % with rounding on and off (run 21) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized, 62,791 placed at the end (run 20) | 46,620 synthesized, 63,020 placed (run 21) | met |
-| ECO: at most 300 cells added or moved; clock tree, macros, pins and outline kept | n/a | 234 added, 0 moved (5 removed, 0 resized); frozen check passes (run 21) | met |
-| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 21) | met |
-| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan (run 20) | same outline (run 21) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 20) | pins frozen (run 21) | met |
-| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (run 20) | 0 router markers after 7 passes (run 21) | met |
-| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap (run 20); 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.70 % and 0.76 % at 38.2 mW (run 21) | met |
-| SLVT at most 28 % of cells | 2.0 % of 62,791 cells (run 20) | 2.0 % of 63,020 cells (run 21) | met |
-| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (run 20) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (run 21) | met |
-| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | bench at the new lengths; `make reset-length` passes every run at them and shows the fault at 40 ns (run 23) | bench at the new lengths (run 23) | met, with RR-3 and RR-4 open in `signoff/pending` |
-| Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (run 20) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (run 21) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (run 20) | the same (run 21) | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout (runs 25 and 27; run 20 the same) | setup WNS +12.0 ps (runs 26 and 27; run 21 the same) | met |
+| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps (runs 25 and 27) | hold WNS +14.7 ps (runs 26 and 27) | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (runs 25 and 27) | the same (runs 26 and 27) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (runs 25 and 27) | the same (runs 26 and 27) | met |
+| Slew at most 320 ps | electrical passes (runs 25 and 27) | electrical passes (runs 26 and 27); worst 302.6 ps at SS (run 21, the same layout) | met |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps at SS; insertion 312 ps on average (286 to 351), `scripts/clock_report.tcl` (run 20; the clock report passes in runs 25 to 27) | tree unchanged (frozen check, runs 26 and 27); clk skew 11.6 ps, insertion 315 ps on average (292 to 354) at SS (run 21) | skew met; insertion 4 to 5 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (runs 25 and 27) | 88.75 % with rounding on and off (runs 26 and 27) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized, 62,791 placed at the end (runs 20 and 25) | 46,620 synthesized, 63,020 placed (runs 21 and 26, the same layout) | met |
+| ECO: at most 300 cells added or moved; clock tree, macros, pins and outline kept | n/a | 234 added, 0 moved (5 removed, 0 resized); frozen check passes with the ten named exceptions (runs 26 and 27) | met |
+| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (runs 26 and 27) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan (runs 20 and 25) | same outline (run 26) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (runs 25 and 27) | pins frozen (run 26) | met |
+| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (runs 20 and 25) | 0 router markers after 7 passes (runs 21 and 26) | met |
+| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap (run 20; sign-off's ir passes in runs 25 and 27); 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.70 % and 0.76 % at 38.2 mW (run 21); ir passes (runs 26 and 27) | met |
+| SLVT at most 28 % of cells | 2.0 % of 62,791 cells (runs 25 and 27) | 2.0 % of 63,020 cells (runs 26 and 27) | met |
+| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (runs 25 and 27) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (runs 26 and 27) | met |
+| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | bench at the new lengths; `make reset-length` passes every run at them and shows the fault at 40 ns (run 23, again in runs 25 to 27) | bench at the new lengths (runs 23, 26 and 27) | met, with RR-3 and RR-4 open in `signoff/pending` |
+| Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (runs 25 and 27) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (runs 26 and 27) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (runs 25 and 27) | the same (runs 26 and 27) | met |
 
 Each run is listed in `runs/runs.rst` with its commit, and sign-off's main
 figures are in `runs/signoff.csv` (rows `guillemot_rpe` from run 13, which
-run 20 matched, rows `guillemot_rpe_eco` from run 21). Figures that touch the SRAM macros are
+runs 20, 25 and 26 wrote again unchanged, rows `guillemot_rpe_eco` from run
+21, which run 26 wrote again unchanged). Figures that touch the SRAM macros are
 estimates, because their views are typical-only placeholders, and sign-off
 counts each macro at the specification's power through run-time copies of
 those views without their power tables (`flow/macro_views.tcl`).
@@ -185,8 +208,9 @@ which compare the figures with it; the command will not record and apply
 the release bars in one run. On 12 threads `make signoff` took about 4 h
 40 min on the machine of runs 20 and 21 (2 h 13 min for the base to GDS,
 1 h 55 min for the ECO stage and half an hour for the ECO's sign-off), most
-of it in the two detailed routes. The time varies with the machine and its
-load. `make release` then takes about an hour.
+of it in the two detailed routes. On the faster machine of runs 25 and 26
+the base took 1 h 49 min to GDS and the ECO stage 1 h 16 min. The time
+varies with the machine and its load. `make release` then takes about an hour.
 
 `make measure` measures a final layout (power by group, cells by origin,
 setup slack spread) into `build/measure`; see `runs/22_measurements.rst`.
