@@ -260,9 +260,10 @@ Release 1.0 (commit e256111) was read as a hand-off, and ``make signoff`` was
 run once from a clean checkout of it. The reading found one fault in the
 interface document and one check made too kind. Both are fixed in release
 1.1 without a change to the RTL, the constraints or the flow. The
-reset-length check found two further cases, which stay open. The release
-run found that the ECO stage did not repeat itself, and its one script fix
-is in release 1.1.
+reset-length check found two further cases, which stayed open in release
+1.1 and are closed after it by a rule in the interface document and a
+change to the bench (RR-3 and RR-4). The release run found that the ECO
+stage did not repeat itself, and its one script fix is in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -300,25 +301,38 @@ is in release 1.1.
      - Sign-off's frozen, goals and equiv checks on run 21's layout (run
        24), with every excepted name matching a change.
    * - RR-3
-     - medium, open
+     - medium
      - With ``u_ring_rst_sync`` resolving late, the ring node also ignores
        the word sampled on the third ``ring_clk`` edge after ``ring_rst_n``
-       rises, where the interface document promises only the first two. No
-       reset length covers it.
-     - None in release 1.1. The interface rule for the first words after a
-       ring reset needs the third edge too.
-     - Open runs of ``make reset-length``; ``signoff/pending``.
+       rises, where the interface document promised that only the first two
+       are ignored. A two-flop synchronizer lets go at the second or the
+       third edge, so no reset length keeps that promise.
+     - The interface document gives the rule that the synchronizer allows
+       ("First words after a ring reset"): the words on the first two edges
+       are ignored, the third may be ignored or taken, and the node takes
+       every word from the fourth. The specification and the integration
+       notes point there. The bench reads ``CTRL`` from the fourth edge
+       after a ring reset, alone and with the core reset, and tells from the
+       node's output whether it took a read header on the third edge.
+     - ``make reset-length`` (run 29): ``ring`` seed 3 and ``ring_reset``
+       seed 6 with ``u_ring_rst_sync`` late pass, and ``ring`` seed 3 with
+       the read moved to the third edge fails with the synchronizer late and
+       passes without it. Bench runs ``ring`` and ``ring_reset``.
    * - RR-4
-     - low, open
+     - low
      - A ``core_reset`` run with ``u_core_rst_ring_sync`` resolving at random
-       reads ``FRAME_COUNT`` as 3 in a ring cycle where ``STATUS.core_reset``
+       read ``FRAME_COUNT`` as 3 in a ring cycle where ``STATUS.core_reset``
        read 1. The run reads the two registers in two resets at one
        alignment, and in the failing pair the synchronizer resolved at the
        third edge in one reset and at the second in the other.
-     - None to the design. The bench can also read both registers in turn
-       within one reset (``+single_reset_reads``), which passes in random
-       mode but cannot judge a reset's first ring cycle.
-     - Open run of ``make reset-length``; ``signoff/pending``.
+     - None to the design. The bench gives the four resets of one alignment
+       one key, and the synchronizer model resolves the changes under a key
+       alike, so the paired reads judge the reset's first ring cycle in
+       random mode too. The alignments still draw different resolutions.
+     - ``make reset-length`` (run 29): the paired check passes on the RTL
+       with the synchronizers late, late on rise, late on fall and random,
+       and fails on a copy of ``rpe_registers`` that hides the count only
+       while ``core_rst_ring`` is high, with and without random resolution.
    * - RR-5
      - medium
      - The ECO stage drew its random simulation patterns from Tcl's

@@ -138,6 +138,13 @@ running, for at least the minimum length that the interface document gives
 ("Resets"). Release 1.1 raised the minimum for ``rst_n``, so check the SoC's
 reset sequencer against it. The effect of each reset is also given there.
 
+After a ring reset, the node is sure to take a packet, its own or one that
+it passes on, only when the header is sampled on the fourth ``ring_clk`` edge
+after ``ring_rst_n`` rises or later. Time the ring master's first packet to
+that edge. Earlier releases promised the third edge, which a late
+synchronizer drops. The interface document gives the rule ("First words
+after a ring reset").
+
 Timing budgets
 --------------
 

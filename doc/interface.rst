@@ -147,10 +147,8 @@ Words of a packet may be separated by idle cycles. Only valid words count.
   leaves its header forwarded without data, and ``ERROR.ring`` is set. The new
   header is then decoded.
 * After the ring reset, the node forwards and decodes nothing until the first
-  valid word with ``ring_in_sop`` high. From that word on it works normally.
-  Words sampled on the first two ``ring_clk`` edges after ``ring_rst_n`` rises
-  are also ignored, because the reset synchronizer still holds the node in
-  reset.
+  valid word with ``ring_in_sop`` high that it samples out of reset (see
+  `First words after a ring reset`_). From that word on it works normally.
 
 A register write takes effect at the edge that samples its data word. A read
 returns the value that the register held at the edge that samples the
@@ -385,6 +383,34 @@ Both                   Everything returns to its reset state.
 
 The engine is not specified to accept a new frame until ``CTRL.run`` has been
 set again after a ring reset.
+
+First words after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node and the ring registers leave reset one ``ring_clk`` edge after
+the output of ``ring_rst_n``'s synchronizer rises. That output rises at the
+second edge after the pin, or at the third when the synchronizer's first
+flip-flop resolves late, so the word on the third edge may go either way:
+
+=========================================  ======================================
+Edge that samples the word, after          Word
+``ring_rst_n`` rises
+=========================================  ======================================
+first and second                           ignored
+third                                      ignored or taken
+fourth and later                           taken
+=========================================  ======================================
+
+The first edge is the first one at which the synchronizer's first flip-flop
+can see the high level. A rise within that flip-flop's hold time after an
+edge can still be sampled by that edge, so that edge counts as the first.
+
+Send the first packet after a ring reset so that its header is sampled on the
+fourth edge or later. A packet whose header is ignored is ignored as a whole,
+because the node drops every word up to the next header. The rule is the
+same when ``rst_n`` is released together with ``ring_rst_n``, since only the
+ring reset holds the node. Weight words also follow the core reset's rule
+above.
 
 ECO revision
 ------------

@@ -205,7 +205,10 @@ weights, window and bank data) have none. Each domain's reset is also passed,
 synchronized, to the other domain, where it clears that side of the weight
 FIFO. The ring reset seen in the core domain aborts the frame in progress
 (pyramid, sequencer, array control, requantizer, heatmap and the list being
-built), but lets a list that is being sent finish.
+built), but lets a list that is being sent finish. The ring node and the
+registers take their reset from ``u_ring_rst_sync`` alone, and the interface
+document gives the ring words that they ignore after ``ring_rst_n`` rises
+("First words after a ring reset").
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module rpe_sync (
+module rpe_sync
+  import rpe_sync_key_pkg::*;
+(
   input  logic clk,
   input  logic rst,
   input  logic d,
@@ -15,6 +17,9 @@ module rpe_sync (
   bit verbose = 1'b0;
   real delay_ns = 0.0;
   int unsigned stream = 32'h1;
+  int unsigned base = 32'h1;
+  int last_epoch = -1;
+  int changes = 0;
 
   string name;
   string list;
@@ -54,6 +59,18 @@ module rpe_sync (
     return stream;
   endfunction
 
+  // Draw for the n-th change under a key, the same in every epoch of that key
+  function automatic int unsigned keyed_draw(input int key_value, input int n);
+    int unsigned hash;
+    hash = base ^ (32'(key_value) * 32'h85eb_ca6b) ^ (32'(n) * 32'hc2b2_ae35);
+    hash = hash ^ (hash >> 16);
+    hash = hash * 32'h7feb_352d;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h846c_a68b;
+    hash = hash ^ (hash >> 16);
+    return hash;
+  endfunction
+
   // Pick the mode from the plusargs that name this instance
   initial begin
     name = $sformatf("%m");
@@ -84,6 +101,7 @@ module rpe_sync (
     if (stream == 0)
       stream = 1;
     void'(draw());
+    base = stream;
 
     // Report every instance that does not behave as the RTL
     mode = "";
@@ -120,6 +138,7 @@ module rpe_sync (
   // after the input changes, so the output follows at the third edge.
   always_ff @(posedge clk) begin
     bit late;
+    bit keyed;
     if (rst) begin
       meta <= 1'b0;
       q <= 1'b0;
@@ -127,16 +146,30 @@ module rpe_sync (
     end else begin
       q <= meta;
       late = 1'b0;
+      keyed = 1'b0;
       if (d_seen != meta && !held) begin
+        // Count the changes since the bench last set a key
+        if (resolution_epoch != last_epoch) begin
+          last_epoch = resolution_epoch;
+          changes = 0;
+        end
+        keyed = random_mode && resolution_key >= 0;
         if (d_seen ? late_rise : late_fall)
           late = 1'b1;
+        else if (keyed)
+          late = keyed_draw(resolution_key, changes) % 2 == 1;
         else if (random_mode)
           late = draw() % 2 == 1;
+        changes = changes + 1;
       end
       if (verbose && d_seen != meta && !held) begin
         change = d_seen ? "rose" : "fell";
         edge_name = late ? "third" : "second";
-        $display("[%0t] rpe_sync %s: d %s, q follows at the %s edge", $time, name, change, edge_name);
+        if (keyed)
+          $display("[%0t] rpe_sync %s: d %s, q follows at the %s edge (key %0d, change %0d)", $time, name, change,
+                   edge_name, resolution_key, changes - 1);
+        else
+          $display("[%0t] rpe_sync %s: d %s, q follows at the %s edge", $time, name, change, edge_name);
       end
       if (late) begin
         held <= 1'b1;

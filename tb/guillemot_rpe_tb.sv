@@ -2,6 +2,15 @@
 
 `timescale 1ns / 1ps
 
+// Resolution key for the synchronizer model
+// In its random mode, sim/rpe_sync.sv resolves the n-th change after each new
+// epoch from the key alone, so resets given one key resolve alike. The RTL
+// synchronizer does not read it.
+package rpe_sync_key_pkg;
+  int resolution_key = -1;
+  int resolution_epoch = 0;
+endpackage
+
 module guillemot_rpe_tb;
 
   // Cases and vector storage
@@ -127,6 +136,9 @@ module guillemot_rpe_tb;
   real core_reset_ns = 60.0;
   real ring_reset_ns = 40.0;
   int ring_sync_slack = 0;
+
+  // First ring_clk edge after a ring reset on which the node must take a word
+  int ring_first_edge = 4;
 
   // Read FRAME_COUNT and STATUS in the same core reset, for synchronizers
   // that may resolve differently from one reset to the next
@@ -825,6 +837,7 @@ module guillemot_rpe_tb;
   int ring_negedges = 0;
   int ring_fall_at = -1;
   int ring_rise_at = -1;
+  bit core_follows_ring = 1'b0;
   int marker_seen = 0;
   realtime marker_time = 0.0;
 
@@ -1115,8 +1128,21 @@ module guillemot_rpe_tb;
       // The reset is taking hold or letting go: the word may pass or be lost
       care = 1'b0;
       node_state = ST_HUNT;
-      if (w.valid && w.sop && ring_pin(e - 2) && ring_pin(e - 1) && ring_pin(e) && ring_rst_n)
+      if (w.valid && w.sop && ring_pin(e - 2) && ring_pin(e - 1) && ring_pin(e) && ring_rst_n) begin
         node_state = ST_UNSURE;
+
+        // Tell from the output whether the node took a read header
+        if (w.data[31:24] == NODE_ID && w.data[23:20] == OP_READ) begin
+          if (ring_out_valid === 1'b1 && ring_out_sop === 1'b1 &&
+              ring_out_data === {w.data[31:24], OP_RESPONSE, w.data[19:0]}) begin
+            node_state = ST_READ;
+            node_addr = w.data[11:0];
+            node_outcome = w.outcome;
+          end else if (ring_out_valid === 1'b0 && ring_out_sop === 1'b0 && ring_out_data === 32'h0) begin
+            model_reset(e);
+          end
+        end
+      end
       read_capture(w.tag, 1'b1);
     end else if (w.valid) begin
       previous_state = node_state;
@@ -1234,10 +1260,15 @@ module guillemot_rpe_tb;
     end
 
     // Reset pin changes placed on exact cycles
-    if (ring_negedges == ring_fall_at)
+    if (ring_negedges == ring_fall_at) begin
       ring_rst_n = 1'b0;
+      if (core_follows_ring)
+        rst_n = 1'b0;
+    end
     if (ring_negedges == ring_rise_at) begin
       ring_rst_n = 1'b1;
+      if (core_follows_ring)
+        rst_n = 1'b1;
       if (ring_tx_after.size() > 0) begin
         ring_tx = ring_tx_after;
         ring_tx_after.delete();
@@ -1538,9 +1569,13 @@ module guillemot_rpe_tb;
     endcase
   endfunction
 
-  // Ring cycles that cover the ring reset
+  // Ring cycles that cover the ring reset, and the core reset
   function automatic int ring_reset_cycles();
     return int'($ceil(ring_reset_ns / ring_period - 0.001));
+  endfunction
+
+  function automatic int core_reset_cycles();
+    return int'($ceil(core_reset_ns / ring_period - 0.001));
   endfunction
 
   task automatic run_frames(input int c, input int first, input int count, input int limit_cycles);
@@ -1719,24 +1754,44 @@ module guillemot_rpe_tb;
   endtask
 
   // Ring reset while another node's packet passes, then a CTRL write whose header
-  // is sampled 'offset' edges after the release, and a read of CTRL right behind it
-  task automatic ring_reset_then_write(input int low, input int offset, input string what);
+  // is sampled on edge 1 + offset after the release, and a read of CTRL whose
+  // header is sampled on the first edge that the node must take, or right
+  // behind the write. With_core pulls rst_n low and high with ring_rst_n.
+  task automatic ring_reset_then_write(input int low, input int offset, input bit with_core, input string what);
     logic [31:0] value;
     int slot;
+    int read_edge;
     ring_flush();
     foreign_push(6);
     ring_fall_at = ring_negedges + 3;
     ring_rise_at = ring_fall_at + low;
+    core_follows_ring = with_core;
+    if (with_core)
+      hint_core_reset = 2;
     push_after = 1'b1;
     ring_push_idle(offset);
     write_push(ADDR_CTRL, 32'h1, EXP_AUTO);
+    read_edge = (ring_first_edge > offset + 3) ? ring_first_edge : offset + 3;
+    ring_push_idle(read_edge - offset - 3);
     slot = read_push(ADDR_CTRL);
     push_after = 1'b0;
     while (ring_negedges < ring_rise_at)
       @(negedge ring_clk);
+    core_follows_ring = 1'b0;
+
+    // Name the edge when the node dropped the read
+    while (!read_done[slot])
+      @(negedge ring_clk);
+    if (read_lost[slot])
+      fail($sformatf("the CTRL read whose header was sampled on edge %0d after the ring reset ended was not answered (%s)",
+                     read_edge, what));
     read_wait(slot, value);
-    check_value($sformatf("CTRL after a write sampled on edges %0d and %0d after the release (%s)", offset,
-                          offset + 1, what), value, 32'h0, 32'hffff_ffff);
+    check_value($sformatf("CTRL after a write sampled on edges %0d and %0d after the release, read from edge %0d (%s)",
+                          offset + 1, offset + 2, read_edge, what), value, 32'h0, 32'hffff_ffff);
+    if (with_core) begin
+      wait_core_reset_seen(1'b0);
+      hint_core_reset = 0;
+    end
   endtask
 
   task automatic test_ring();
@@ -1755,9 +1810,12 @@ module guillemot_rpe_tb;
     for (int k = 0; k <= 5; k++)
       ring_reset_in_weight_packet(k);
 
-    note("packets sampled on the first edges after a ring reset");
-    ring_reset_then_write(4, 0, "idle");
-    ring_reset_then_write(4, 1, "idle");
+    note($sformatf("packets sampled on the first edges after a ring reset, a read from edge %0d", ring_first_edge));
+    ring_reset_then_write(4, 0, 1'b0, "idle");
+    ring_reset_then_write(4, 1, 1'b0, "idle");
+    note("the same with both resets, released together");
+    ring_reset_then_write(core_reset_cycles(), 0, 1'b1, "idle, with the core reset");
+    ring_reset_then_write(core_reset_cycles(), 1, 1'b1, "idle, with the core reset");
 
     note("register accesses with other nodes' packets back to back");
     wait_stopped();
@@ -2104,8 +2162,15 @@ module guillemot_rpe_tb;
         run_frames(CASE_BLOCKS, 0, 2, 100000);
         frame_count_expect();
         count_before = 32'(bench_frame_count);
+
+        // Give the four resets of one alignment one key, so that a random
+        // synchronizer model resolves them alike and the passes line up
+        rpe_sync_key_pkg::resolution_key = alignment;
+        rpe_sync_key_pkg::resolution_epoch++;
         reads_around_core_reset(ADDR_FRAME_COUNT, ADDR_FRAME_COUNT, offset, 200 + 2 * offset, count);
+        rpe_sync_key_pkg::resolution_epoch++;
         reads_around_core_reset(ADDR_STATUS, ADDR_STATUS, offset, 201 + 2 * offset, status);
+        rpe_sync_key_pkg::resolution_key = -1;
         for (int i = 0; i < READS_AROUND; i++) begin
           cycle = 2 * i + 1 - pass;
           count_cycle[cycle] = count[i];
@@ -2336,7 +2401,7 @@ module guillemot_rpe_tb;
     frame_push(CASE_SMALL, 1, 1'b0, FAULT_NONE, -1);
     wait_pixels_taken(pix_beats_accepted + case_beats[CASE_SMALL] / 2, 20000);
     fork
-      ring_reset_then_write(5, 0, "mid-frame");
+      ring_reset_then_write(5, 0, 1'b0, "mid-frame");
       begin
         while (ring_rst_n)
           @(negedge ring_clk);
@@ -2361,7 +2426,7 @@ module guillemot_rpe_tb;
     frame_push(CASE_SMALL, 0, 1'b1, FAULT_NONE, -1);
     wait_list_beats(3, 100000);
     fork
-      ring_reset_then_write(4, 1, "mid-list");
+      ring_reset_then_write(4, 1, 1'b0, "mid-list");
       begin
         while (ring_rst_n)
           @(negedge ring_clk);
@@ -2707,6 +2772,8 @@ module guillemot_rpe_tb;
     if ($test$plusargs("single_reset_reads"))
       single_reset_reads = 1'b1;
     if ($value$plusargs("ring_sync_slack=%d", ring_sync_slack))
+      ;
+    if ($value$plusargs("ring_first_edge=%d", ring_first_edge))
       ;
     rng_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (rng_state == 0)

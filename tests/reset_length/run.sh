@@ -17,64 +17,110 @@ case "$version" in
   *) echo "reset-length: FAIL, needs Verilator 5, found '$version'"; exit 1 ;;
 esac
 
-# Build the bench with the model in place of rtl/rpe_sync.sv
+# Build the bench with the model in place of rtl/rpe_sync.sv, once with the
+# RTL and once with a copy of rpe_registers that hides FRAME_COUNT only while
+# core_rst_ring is high, which the core_reset runs must catch
 rm -rf "$out"
-mkdir -p "$out/logs"
+mkdir -p "$out/logs" "$out/hidden_count"
 rtl=$(ls rtl/*.sv | grep -v '/rpe_sync\.sv$')
-echo "reset-length: building the bench with sim/rpe_sync.sv under Verilator $version in $out/obj"
-start=$(date +%s)
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+hidden_rtl=$(echo "$rtl" | grep -v '/rpe_registers\.sv$')
+sed 's/^  assign frame_count_hidden = core_rst_ring || core_rst_ring_last;$/  assign frame_count_hidden = core_rst_ring;/' \
+  rtl/rpe_registers.sv > "$out/hidden_count/rpe_registers.sv"
+if cmp -s rtl/rpe_registers.sv "$out/hidden_count/rpe_registers.sv"; then
+  echo "reset-length: FAIL, the hidden-count copy of rpe_registers is unchanged"
+  exit 1
+fi
+
+build() {
+  local obj=$1
+  shift
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     -j "$jobs" --output-groups "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    --top-module guillemot_rpe_tb -Mdir "$out/obj" -o bench \
-    tb/guillemot_rpe_tb.sv sim/rpe_sync.sv $rtl sim/*.v > "$out/build.log" 2>&1; then
-  tail -n 20 "$out/build.log"
-  echo "reset-length: FAIL, the bench did not build (see $out/build.log)"
+    --top-module guillemot_rpe_tb -Mdir "$obj" -o bench \
+    tb/guillemot_rpe_tb.sv sim/rpe_sync.sv "$@" sim/*.v
+}
+
+echo "reset-length: building the benches with sim/rpe_sync.sv under Verilator $version in $out"
+start=$(date +%s)
+build "$out/obj" $rtl > "$out/build.log" 2>&1 &
+rtl_build=$!
+build "$out/hidden_count/obj" $hidden_rtl "$out/hidden_count/rpe_registers.sv" > "$out/hidden_count/build.log" 2>&1 &
+hidden_build=$!
+built=1
+for job in "$rtl_build:$out/build.log" "$hidden_build:$out/hidden_count/build.log"; do
+  if ! wait "${job%%:*}"; then
+    tail -n 20 "${job#*:}"
+    echo "reset-length: FAIL, a bench did not build (see ${job#*:})"
+    built=0
+  fi
+done
+if [ $built -eq 0 ]; then
   exit 1
 fi
 echo "reset-length: built in $(( $(date +%s) - start )) s"
 
-# List the runs: name, expected verdict, plusargs
+# List the runs: name, expected verdict, bench, plusargs
+# A failing run names the check that must fail it: fault (a candidate beat or
+# weight word), read (a read that the ring node did not answer) or count
+# (FRAME_COUNT).
 resets=u_rst_sync,u_ring_rst_sync,u_core_rst_ring_sync,u_abort_sync
+core_resets=u_rst_sync,u_core_rst_ring_sync,u_abort_sync
 pointers=u_write_gray_sync,u_read_gray_sync
 delay="+sync_delay=$pointers +sync_delay_ns=1.0"
 fault="+sync_late_fall=u_rst_sync +sync_late=u_core_rst_ring_sync $delay"
 runs=(
-  "fault_core_40ns fail +test=min_reset +seed=9 +core_reset_ns=40 $fault"
-  "fault_core_60ns pass +test=min_reset +seed=9 $fault"
-  "late_seed9 pass +test=min_reset +seed=9 +sync_late=$resets $delay +ring_sync_slack=1"
-  "late_rise_seed7 pass +test=min_reset +seed=7 +sync_late_rise=$resets $delay +ring_sync_slack=1"
-  "late_fall_seed7 pass +test=min_reset +seed=7 +sync_late_fall=$resets $delay +ring_sync_slack=1"
+  "fault_core_40ns fail:fault rtl +test=min_reset +seed=9 +core_reset_ns=40 $fault"
+  "fault_core_60ns pass rtl +test=min_reset +seed=9 $fault"
+  "late_seed9 pass rtl +test=min_reset +seed=9 +sync_late=$resets $delay +ring_sync_slack=1"
+  "late_rise_seed7 pass rtl +test=min_reset +seed=7 +sync_late_rise=$resets $delay +ring_sync_slack=1"
+  "late_fall_seed7 pass rtl +test=min_reset +seed=7 +sync_late_fall=$resets $delay +ring_sync_slack=1"
 )
 for seed in 1 2 3 4 5 6; do
-  runs+=("random_seed$seed pass +test=min_reset +seed=$seed +sync_random=$resets,$pointers $delay +ring_sync_slack=1")
+  runs+=("random_seed$seed pass rtl +test=min_reset +seed=$seed +sync_random=$resets,$pointers $delay +ring_sync_slack=1")
 done
+
+# Core reset: FRAME_COUNT and STATUS read across paired resets, and in turn within one
 runs+=(
-  "core_late_seed5 pass +test=core_reset +seed=5 +sync_late=u_rst_sync,u_core_rst_ring_sync,u_abort_sync $delay"
-  "core_late_rise_seed11 pass +test=core_reset +seed=11 +sync_late_rise=u_rst_sync,u_core_rst_ring_sync,u_abort_sync $delay"
-  "core_late_fall_seed5 pass +test=core_reset +seed=5 +sync_late_fall=u_rst_sync,u_core_rst_ring_sync,u_abort_sync $delay"
-  "ring_random_seed6 pass +test=ring_reset +seed=6 +sync_random=u_rst_sync,u_core_rst_ring_sync,u_abort_sync,$pointers $delay"
-  "ring_random_seed10 pass +test=ring_reset +seed=10 +sync_random=u_rst_sync,u_core_rst_ring_sync,u_abort_sync,$pointers $delay"
-  "core_random_single_seed5 pass +test=core_reset +seed=5 +single_reset_reads +sync_random=u_rst_sync,u_core_rst_ring_sync,u_abort_sync,$pointers $delay"
-  "core_random_single_seed11 pass +test=core_reset +seed=11 +single_reset_reads +sync_random=u_rst_sync,u_core_rst_ring_sync,u_abort_sync,$pointers $delay"
+  "core_late_seed5 pass rtl +test=core_reset +seed=5 +sync_late=$core_resets $delay"
+  "core_late_rise_seed11 pass rtl +test=core_reset +seed=11 +sync_late_rise=$core_resets $delay"
+  "core_late_fall_seed5 pass rtl +test=core_reset +seed=5 +sync_late_fall=$core_resets $delay"
+  "core_random_seed5 pass rtl +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
+  "core_random_seed11 pass rtl +test=core_reset +seed=11 +sync_random=u_core_rst_ring_sync $delay"
+  "core_random_all_seed5 pass rtl +test=core_reset +seed=5 +sync_random=$core_resets,$pointers $delay"
+  "core_random_all_seed11 pass rtl +test=core_reset +seed=11 +sync_random=$core_resets,$pointers $delay"
+  "core_random_single_seed5 pass rtl +test=core_reset +seed=5 +single_reset_reads +sync_random=$core_resets,$pointers $delay"
+  "core_random_single_seed11 pass rtl +test=core_reset +seed=11 +single_reset_reads +sync_random=$core_resets,$pointers $delay"
+  "hidden_count_seed5 fail:count hidden +test=core_reset +seed=5"
+  "hidden_count_random_seed5 fail:count hidden +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
+  "hidden_count_random_all_seed11 fail:count hidden +test=core_reset +seed=11 +sync_random=$core_resets,$pointers $delay"
 )
 
-# Runs that fail with an item open in signoff/pending, named after the colon
+# Ring reset: the first read after the release on the fourth edge, alone and
+# with the core reset, and one edge earlier, which a late synchronizer drops
 runs+=(
-  "ring_late_ring_sync_seed3 open:reset-release-late-ring-sync +test=ring +seed=3 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
-  "ring_reset_late_ring_sync_seed6 open:reset-release-late-ring-sync +test=ring_reset +seed=6 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
-  "core_random_seed5 open:reset-core-random-frame-count +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
+  "ring_random_seed6 pass rtl +test=ring_reset +seed=6 +sync_random=$core_resets,$pointers $delay"
+  "ring_random_seed10 pass rtl +test=ring_reset +seed=10 +sync_random=$core_resets,$pointers $delay"
+  "ring_late_ring_sync_seed3 pass rtl +test=ring +seed=3 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
+  "ring_reset_late_ring_sync_seed6 pass rtl +test=ring_reset +seed=6 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
+  "ring_random_ring_sync_seed3 pass rtl +test=ring +seed=3 +sync_random=$resets +ring_sync_slack=1"
+  "ring_third_edge_seed3 pass rtl +test=ring +seed=3 +ring_first_edge=3 +ring_sync_slack=1"
+  "ring_third_edge_late_seed3 fail:read rtl +test=ring +seed=3 +ring_first_edge=3 +ring_sync_slack=1 +sync_late=u_ring_rst_sync"
 )
 
 # Run them, a few at a time
 echo "reset-length: running ${#runs[@]} runs on $jobs threads"
 for entry in "${runs[@]}"; do
-  read -r name expect plusargs <<< "$entry"
-  echo "$out/obj/bench $plusargs +period_ns=1" > "$out/logs/$name.log.cmd"
+  read -r name expect variant plusargs <<< "$entry"
+  bench=$out/obj/bench
+  if [ "$variant" = hidden ]; then
+    bench=$out/hidden_count/obj/bench
+  fi
+  echo "$bench $plusargs +period_ns=1" > "$out/logs/$name.log.cmd"
   while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
     sleep 0.2
   done
   echo "reset-length: starting $name"
-  "$out/obj/bench" $plusargs +period_ns=1 > "$out/logs/$name.log" 2>&1 &
+  "$bench" $plusargs +period_ns=1 > "$out/logs/$name.log" 2>&1 &
 done
 wait
 
@@ -82,7 +128,7 @@ wait
 status=0
 open_runs=0
 for entry in "${runs[@]}"; do
-  read -r name expect plusargs <<< "$entry"
+  read -r name expect variant plusargs <<< "$entry"
   log=$out/logs/$name.log
   failure=$(grep -m 1 "BENCH FAIL" "$log")
   if [ -n "$failure" ]; then
@@ -93,10 +139,19 @@ for entry in "${runs[@]}"; do
     verdict=none
   fi
 
-  # Accept the short reset's failure only from the candidate or weight checks
-  if [ "$expect" = fail ] && [ "$verdict" = fail ] &&
-      ! echo "$failure" | grep -q "BENCH FAIL \(candidate beat\|ERROR\|a weight word\)"; then
-    verdict="fail by another check"
+  # Accept an expected failure only from the check that the run names
+  if [ "${expect%%:*}" = fail ] && [ "$verdict" = fail ]; then
+    case "${expect#fail:}" in
+      fault) pattern="BENCH FAIL \(candidate beat\|ERROR\|a weight word\)" ;;
+      read) pattern="BENCH FAIL the CTRL read whose header was sampled on edge" ;;
+      count) pattern="BENCH FAIL FRAME_COUNT read" ;;
+      *) pattern="unknown check" ;;
+    esac
+    if echo "$failure" | grep -q "$pattern"; then
+      verdict=$expect
+    else
+      verdict="fail by another check"
+    fi
   fi
 
   # Hold an open run to its row in signoff/pending
@@ -127,7 +182,7 @@ for entry in "${runs[@]}"; do
     grep -m 3 "BENCH FAIL\|%Error" "$log" | sed 's/^/  /'
     status=1
   fi
-  if [ "$expect" = fail ] && [ -n "$failure" ]; then
+  if [ "${expect%%:*}" = fail ] && [ -n "$failure" ]; then
     echo "  $failure"
   fi
 done

@@ -26,6 +26,10 @@ requantization, and the **ECO** revision, which adds rounding to nearest
 behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 
 **Release 1.1 is commit c099db8, and both revisions are signed off in it.**
+Main holds work since release 1.1 that is not yet released (see "Changes
+since release 1.1" below). It changes no layout: `rtl/`, `constraints/` and
+`flow/` are release 1.1's, and the changes go out with the next release.
+
 A clean clone of commit aa39383 built the base revision to GDS on 12
 threads and signed it off (run 25). Its ECO stage did not repeat release
 1.0's layout, because the stage's random patterns were not seeded (design
@@ -50,15 +54,35 @@ and 21.
   the ten named exceptions. The ECO adds 234 cells and moves none (5
   removed, 0 resized); its clock tree, macros, pins and outline are
   unchanged.
-- `signoff/pending` holds two rows, both under the project's own keys and
-  both from the reset-length check (RR-3 and RR-4, below). The sign-off
-  command's own items are all closed. The reset-length check passes with
-  the three runs of those rows failing as listed.
+- In release 1.1, `signoff/pending` held two rows, both under the project's
+  own keys and both from the reset-length check (RR-3 and RR-4, below), and
+  the sign-off command's own items were all closed. Main closes both rows,
+  and `signoff/pending` is empty (run 29).
 
 Release 1.0 was commit e256111 (runs 20 and 21, `runs/20_release.rst`).
 Hand-off views were written from release 1.0's layouts (`make views`; see
 `doc/integration.rst`). Release 1.1's layouts are the same, and the views
 were not written again.
+
+### Changes since release 1.1 (not released)
+
+- **First words after a ring reset (integration).** The ring node is sure to
+  take a packet only when its header is sampled on the fourth `ring_clk`
+  edge after `ring_rst_n` rises or later. The words on the first two edges
+  are ignored, and the word on the third is ignored when the ring reset's
+  synchronizer resolves late. Release 1.1's interface document promised
+  the third edge, so check the ring master's first packet after a ring
+  reset against the new rule (`doc/interface.rst`, "First words after a
+  ring reset"; design review, RR-3). The RTL is unchanged.
+- **Bench.** The first `CTRL` read after a ring reset is sampled on the
+  fourth edge, after a ring reset alone and after both resets released
+  together, and the bench tells from the node's output whether it took a
+  read header on the third edge. The `core_reset` run's paired reads of
+  `FRAME_COUNT` and `STATUS` give the four resets of each alignment one key
+  for the synchronizer model, so that they resolve alike in random mode
+  (RR-4). `make reset-length` now passes with no open run. It also builds
+  the bench with a copy of `rpe_registers` that hides the count too
+  briefly, and the paired check fails on it (run 29).
 
 ### Changes in release 1.1
 
@@ -116,7 +140,7 @@ patterns, and both revisions were built and signed off again.
 | Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap (run 20; sign-off's ir passes in runs 25 and 27); 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13) | 0.70 % and 0.76 % at 38.2 mW (run 21); ir passes (runs 26 and 27) | met |
 | SLVT at most 28 % of cells | 2.0 % of 62,791 cells (runs 25 and 27) | 2.0 % of 63,020 cells (runs 26 and 27) | met |
 | Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (runs 25 and 27) | 9,012 scan flops; all 8 chains shift on the ECO netlist, chain 7 through the new flop (runs 26 and 27) | met |
-| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | bench at the new lengths; `make reset-length` passes every run at them and shows the fault at 40 ns (run 23, again in runs 25 to 27) | bench at the new lengths (runs 23, 26 and 27) | met, with RR-3 and RR-4 open in `signoff/pending` |
+| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | bench at the new lengths; `make reset-length` passes every run at them and shows the fault at 40 ns (run 23, again in runs 25 to 27); on main it passes with no open run (run 29) | bench at the new lengths (runs 23, 26 and 27) | met; RR-3 and RR-4 were open in release 1.1 and are closed on main (run 29) |
 | Bench, coverage, mutants | bench 16 of 16; 100 % of lines and branches; mutants pass (runs 25 and 27) | bench 16 of 16 on the patched RTL; 100 %; mutants pass (runs 26 and 27) | met |
 | DRC and LVS | DRC deck clean on its 58 drawn windows; LVS clean (runs 25 and 27) | the same (runs 26 and 27) | met |
 
