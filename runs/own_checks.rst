@@ -162,4 +162,36 @@ holds only an empty ``6_final.odb``::
    views: FAIL, no build/views_bad/6_final.sdc
    make: *** [Makefile:114: revision-views] Error 1
 
+``tests/reset_length/run.sh``
+-----------------------------
+
+With ``signoff/pending`` emptied while its runs were still open, the check
+reported each open run as a miss and failed (run 23). Two scratch copies of
+the script failed in run 29. In one the ``sed`` that makes the hidden-count
+copy of ``rpe_registers`` matched nothing::
+
+   reset-length: FAIL, the hidden-count copy of rpe_registers is unchanged
+
+In the other, the early read's run lost its late synchronizer and a
+hidden-count run was given the RTL bench::
+
+   reset-length: MISS  hidden_count_seed5: expected fail:count, got pass
+   reset-length: MISS  ring_third_edge_late_seed3: expected fail:read, got pass
+   reset-length: FAIL
+
+``make measure-hold``
+---------------------
+
+A results folder with the databases and SDC files but no SPEF (run 28)::
+
+   measure hold: FAIL, no .../results/6_final.spef
+   make: *** [scripts/own_checks.mk:104: measure-hold-func_FF] Error 1
+
+The shift view timed with the stock flop Liberty files instead of
+sign-off's copies made the tables script fail, because its endpoints no
+longer matched sign-off's record::
+
+   shift_FF    6988 endpoints here,  19119 in sign-off,   6988 matched, 269 apart by over 0.01 ps, largest 49.966 ps
+   measure hold tables: FAIL, shift_FF does not read the layout as sign-off does
+
 Not yet shown to fail: the clock-mixing test inside the scan shift check.

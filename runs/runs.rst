@@ -42,6 +42,7 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 25     aa39383  ECO GDS, not repeated  n/a       n/a       n/a       n/a       0       n/a         ``24_release_1_1.rst``
 26     c099db8  ECO GDS and sign-off   +12.0     0         +14.7     n/a       0       14,358      ``24_release_1_1.rst``
 27     c099db8  release bars, both     n/a       n/a       n/a       n/a       n/a     n/a         ``24_release_1_1.rst``
+28     de467c9  hold measured          n/a       n/a       +17.6     n/a       n/a     n/a         ``28_hold_figures.rst``
 29     e3254a4  reset-length bench     n/a       n/a       n/a       n/a       n/a     n/a         ``29_reset_rules.rst``
 30     e3254a4  function, mutants      n/a       n/a       n/a       n/a       n/a     n/a         ``29_reset_rules.rst``
 31     e3254a4  ECO bench              n/a       n/a       n/a       n/a       n/a     n/a         ``29_reset_rules.rst``

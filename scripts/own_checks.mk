@@ -80,3 +80,48 @@ measure:
 	set -o pipefail; MEASURE_RESULTS=$(MEASURE_RESULTS) MEASURE_OUT=$(MEASURE_OUT) \
 		openroad -exit -no_init -no_splash -threads 1 scripts/measure_slack.tcl 2>&1 | grep -v STA-1212 | tee $(MEASURE_OUT)/slack.log
 	@echo "measure: done, logs in $(MEASURE_OUT)"
+
+# Hold slack by endpoint class, the hold buffers' share of it, and the flow's
+# own view of hold where repair ran. Each view is a target of its own, so
+# that make -j can time several at once.
+MEASURE_SIGNOFF ?= $(CURDIR)/build/signoff/full
+MEASURE_HOLD_THREADS ?= 2
+HOLD_VIEWS = func_FF func_SS shift_FF shift_SS flow_cts flow_grt final_grt final_spef
+
+define measure_hold_view
+	@mkdir -p $(MEASURE_OUT)
+	@echo "measure-hold: view $(1)"
+	set -o pipefail; MEASURE_HOLD_VIEW=$(1) MEASURE_HOLD_READING=$(2) MEASURE_HOLD_ODB=$(3) \
+		MEASURE_HOLD_SDC=$(4) MEASURE_HOLD_WIRES=$(5) MEASURE_HOLD_CORNERS="$(6)" MEASURE_OUT=$(MEASURE_OUT) \
+		MEASURE_HOLD_LIBERTY=$(MEASURE_SIGNOFF)/liberty \
+		openroad -exit -no_init -no_splash -threads $(MEASURE_HOLD_THREADS) scripts/measure_hold.tcl 2>&1 \
+		| grep -v -e STA-1111 -e STA-1140 | tee $(MEASURE_OUT)/hold_$(1).log
+endef
+
+.PHONY: measure-hold $(addprefix measure-hold-,$(HOLD_VIEWS))
+
+measure-hold-func_FF:
+	$(call measure_hold_view,func_FF,signoff,$(MEASURE_RESULTS)/6_final.odb,constraints/func.sdc,$(MEASURE_RESULTS)/6_final.spef,FF)
+measure-hold-func_SS:
+	$(call measure_hold_view,func_SS,signoff,$(MEASURE_RESULTS)/6_final.odb,constraints/func.sdc,$(MEASURE_RESULTS)/6_final.spef,SS)
+measure-hold-shift_FF:
+	$(call measure_hold_view,shift_FF,signoff,$(MEASURE_RESULTS)/6_final.odb,constraints/shift.sdc,$(MEASURE_RESULTS)/6_final.spef,FF)
+measure-hold-shift_SS:
+	$(call measure_hold_view,shift_SS,signoff,$(MEASURE_RESULTS)/6_final.odb,constraints/shift.sdc,$(MEASURE_RESULTS)/6_final.spef,SS)
+
+# the repair's views after the tree and after global route, then the final
+# layout read as the flow reads it, first with routes and then with the SPEF
+measure-hold-flow_cts:
+	$(call measure_hold_view,flow_cts,flow,$(MEASURE_RESULTS)/4_1_cts.odb,$(MEASURE_RESULTS)/4_cts.sdc,placement,SS FF)
+measure-hold-flow_grt:
+	$(call measure_hold_view,flow_grt,flow,$(MEASURE_RESULTS)/5_1_grt.odb,$(MEASURE_RESULTS)/5_1_grt.sdc,global_route,SS FF)
+measure-hold-final_grt:
+	$(call measure_hold_view,final_grt,flow,$(MEASURE_RESULTS)/6_final.odb,$(MEASURE_RESULTS)/6_final.sdc,global_route,SS FF)
+measure-hold-final_spef:
+	$(call measure_hold_view,final_spef,flow,$(MEASURE_RESULTS)/6_final.odb,$(MEASURE_RESULTS)/6_final.sdc,$(MEASURE_RESULTS)/6_final.spef,FF)
+
+measure-hold: $(addprefix measure-hold-,$(HOLD_VIEWS))
+	@echo "measure-hold: tables"
+	set -o pipefail; MEASURE_OUT=$(MEASURE_OUT) MEASURE_LOGS=$(MEASURE_LOGS) MEASURE_SIGNOFF=$(MEASURE_SIGNOFF) \
+		HOLD_VIEWS="$(HOLD_VIEWS)" tclsh scripts/measure_hold_tables.tcl 2>&1 | tee $(MEASURE_OUT)/hold_tables.log
+	@echo "measure-hold: done, logs in $(MEASURE_OUT)"

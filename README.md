@@ -83,6 +83,16 @@ were not written again.
   (RR-4). `make reset-length` now passes with no open run. It also builds
   the bench with a copy of `rpe_registers` that hides the count too
   briefly, and the paired check fails on it (run 29).
+- **Hold figures.** `make measure-hold` times release 1.0's base layout in
+  both modes at FF and SS, matches every endpoint with sign-off's record,
+  and counts what the 12,660 hold buffers carry (run 28,
+  `runs/28_hold_figures.rst`). Without its buffers, an estimate puts 1,975
+  endpoints under 0 ps and 7,519 under 25 ps at FF. The scan inputs whose
+  previous flop shares the leaf or the clock gate need their buffers only
+  for the repair's 25 ps margin. The gap between the flow's hold and
+  sign-off's lies in the global route parasitics, 7.0 ps on this layout.
+  Every hold delay is built of `BUFx2`, because the platform's don't-use
+  list removes the `HB*xp67` delay cells. These are figures, not targets.
 
 ### Changes in release 1.1
 
@@ -238,6 +248,9 @@ varies with the machine and its load. `make release` then takes about an hour.
 
 `make measure` measures a final layout (power by group, cells by origin,
 setup slack spread) into `build/measure`; see `runs/22_measurements.rst`.
+`make -j3 measure-hold` adds hold slack by endpoint class and the hold
+buffers' share of it, and needs the base revision's sign-off folder
+(`MEASURE_SIGNOFF`); see `runs/28_hold_figures.rst`.
 
 `make views` writes each revision's hand-off views into `build/views/base`
 and `build/views/eco`: GDS, LEF abstract, Liberty at the slow and fast
