@@ -101,6 +101,14 @@ Both end in ``SIGNOFF PARTIAL``, as ``--only`` does, with every group run
 passing. The five mutant survivors are release 1.1's. ``make xprop``
 passed on the same tree (2,460 checks, 0 with an unknown control output).
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone passed on d72dc3b in
+21 min 3 s, with run 28 running beside it, and on 8b1c24b in 20 min 29 s
+alone on the machine. The reset-length check took 111 s of it, 103 s of
+that the two builds.
+
 Not run
 -------
 

@@ -26,8 +26,8 @@ requantization, and the **ECO** revision, which adds rounding to nearest
 behind bit 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 
 **Release 1.1 is commit c099db8, and both revisions are signed off in it.**
-Main holds work since release 1.1 that is not yet released (see "Changes
-since release 1.1" below). It changes no layout: `rtl/`, `constraints/` and
+Main holds work since release 1.1, from commit e3254a4 on, that is not yet
+released (see "Changes since release 1.1" below). It changes no layout: `rtl/`, `constraints/` and
 `flow/` are release 1.1's, and the changes go out with the next release.
 
 A clean clone of commit aa39383 built the base revision to GDS on 12
