@@ -1,21 +1,19 @@
 # Scan chain stitching
 
-# Chains 0 to 6 take the clk flops and chain 7 the ring_clk flops, so no
-# chain mixes clocks. The clk flops are cut into seven bands by height. Each
-# chain runs east through the lower half of its band and back west through
-# the upper half, so both of its ends lie near the scan pins on the west
-# edge. A synchronizer's first stage is always followed by its second, so
-# no chain ends on it and it feeds nothing but its own second stage.
+# Chains 0 to 6 take the clk flops and chain 7 the ring_clk flops. A
+# synchronizer's first stage is always followed by its second, so no chain
+# ends on it and it feeds nothing but its own second stage.
 set core_chains 7
 
 set block [ord::get_db_block]
 
-# Follow a clock pin back through clock gates and buffers to its port
-proc clock_root {iterm} {
+# Follow a clock pin back to its port, noting the first clock gate above it
+proc clock_source {iterm} {
+  set gate ""
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver "NULL"
     foreach candidate [$net getITerms] {
@@ -25,19 +23,22 @@ proc clock_root {iterm} {
       }
     }
     if {$driver eq "NULL"} {
-      return ""
+      return [list "" $gate]
     }
     set inst [$driver getInst]
+    if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+    }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
     }
     if {$input eq "NULL"} {
-      return ""
+      return [list "" $gate]
     }
     set net [$input getNet]
   }
-  return ""
+  return [list "" $gate]
 }
 
 proc location {inst} {
@@ -45,22 +46,23 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Group the scan flops by clock; a synchronizer pair stays one unit
-set units [dict create clk {} ring_clk {}]
+# Collect the units of each clock by clock gate; a synchronizer pair stays one unit
 set second_stage [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set name [$inst getName]
-  if {[regexp {^(.*_sync)\.q\M} $name -> prefix]} {
+  if {[regexp {^(.*_sync)\.q\M} [$inst getName] -> prefix]} {
     dict set second_stage $prefix $inst
   }
 }
+
+set gated [dict create clk {} ring_clk {}]
+set ungated [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   if {[regexp {^(.*_sync)\.q\M} $name]} continue
-  set clock [clock_root [$inst findITerm CLK]]
-  if {![dict exists $units $clock]} {
+  lassign [clock_source [$inst findITerm CLK]] clock gate
+  if {![dict exists $gated $clock]} {
     utl::error FLW 903 "scan: $name is clocked by '$clock', which is no chain's clock"
   }
   set members [list $inst]
@@ -70,31 +72,137 @@ foreach inst [$block getInsts] {
     }
     lappend members [dict get $second_stage $prefix]
   }
-  dict lappend units $clock [list {*}[location $inst] $members]
+  set unit [list {*}[location $inst] $members]
+  if {$gate eq ""} {
+    dict lappend ungated $clock $unit
+  } else {
+    dict update gated $clock gates {
+      dict lappend gates $gate $unit
+    }
+  }
 }
 
-# Order a group east along its lower half and back west along its upper half
-proc serpentine {group} {
-  set group [lsort -integer -index 1 $group]
-  set half [expr {[llength $group] / 2}]
-  set outward [lsort -integer -index 0 [lrange $group 0 [expr {$half - 1}]]]
-  set homeward [lsort -integer -decreasing -index 0 [lrange $group $half end]]
+proc flop_count {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 2]]
+  }
+  return $count
+}
+
+# Size the ungated regions like the largest gate group
+set region_size 0
+dict for {clock gates} $gated {
+  dict for {gate units} $gates {
+    set region_size [expr {max($region_size, [flop_count $units])}]
+  }
+}
+
+# Cut each clock's ungated flops into regions of equal count along x. The
+# count comes from the netlist alone, so the floorplan check derives the
+# same number of regions on a placed database whose flops have moved.
+set groups [dict create clk {} ring_clk {}]
+dict for {clock units} $ungated {
+  set flops [flop_count $units]
+  if {$flops == 0} continue
+  set regions [expr {$region_size > 0 ? ($flops + $region_size - 1) / $region_size : 1}]
+  set units [lsort -integer -index 0 $units]
+  set taken 0
+  set region {}
+  set index 0
+  foreach unit $units {
+    lappend region $unit
+    incr taken [llength [lindex $unit 2]]
+    if {$taken >= ($index + 1) * $flops / $regions} {
+      dict lappend groups $clock [list "ungated $clock region $index" $region]
+      set region {}
+      incr index
+    }
+  }
+}
+dict for {clock gates} $gated {
+  dict for {gate units} $gates {
+    dict lappend groups $clock [list $gate $units]
+  }
+}
+dict for {clock list} $groups {
+  set gates [dict size [dict get $gated $clock]]
+  puts "scan: $clock has $gates clock-gate groups and [expr {[llength $list] - $gates}] ungated regions of about $region_size flops"
+}
+
+# Order a group in columns west to east, alternating up and down, starting
+# from the end nearest the previous flop. The column count balances the
+# climb of each column against the zigzag inside it.
+proc serpentine {units from_y} {
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $west)}]
+  set south [tcl::mathfunc::min {*}$ys]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $south)}]
+  set columns [expr {max(1, round(sqrt([llength $units] * double($width) / (3.0 * $height))))}]
+  set upward [expr {$from_y <= $south + $height / 2}]
+
+  set buckets [dict create]
+  foreach unit $units {
+    set column [expr {min($columns - 1, ([lindex $unit 0] - $west) * $columns / $width)}]
+    dict lappend buckets $column $unit
+  }
   set order {}
-  foreach unit [concat $outward $homeward] {
-    lappend order {*}[lindex $unit 2]
+  foreach column [lsort -integer [dict keys $buckets]] {
+    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 [dict get $buckets $column]]
+    set upward [expr {!$upward}]
   }
   return $order
 }
 
-set chains {}
-set core_units [lsort -integer -index 1 [dict get $units clk]]
-set count [llength $core_units]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $count / $core_chains}]
-  set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [serpentine [lrange $core_units $first $last]]
+# Visit each clock's groups by placement order, west to east
+proc group_sequence {groups} {
+  set placed {}
+  foreach group $groups {
+    lassign $group name units
+    set sum 0
+    foreach unit $units {
+      incr sum [lindex $unit 0]
+    }
+    lappend placed [list [expr {$sum / [llength $units]}] $name $units]
+  }
+  set sequence {}
+  set from_y 0
+  foreach group [lsort -integer -index 0 $placed] {
+    lassign $group center name units
+    foreach unit [serpentine $units $from_y] {
+      lappend sequence [list $name {*}$unit]
+      set from_y [lindex $unit 1]
+    }
+  }
+  return $sequence
 }
-lappend chains [serpentine [dict get $units ring_clk]]
+
+# Cut a sequence into chains of equal flop count; only a cut splits a group
+proc cut_chains {sequence count} {
+  set flops 0
+  foreach step $sequence {
+    incr flops [llength [lindex $step 3]]
+  }
+  set chains {}
+  set chain {}
+  set taken 0
+  foreach step $sequence {
+    lappend chain $step
+    incr taken [llength [lindex $step 3]]
+    if {$taken >= ([llength $chains] + 1) * $flops / $count && [llength $chains] < $count - 1} {
+      lappend chains $chain
+      set chain {}
+    }
+  }
+  lappend chains $chain
+  return $chains
+}
+
+set chains [cut_chains [group_sequence [dict get $groups clk]] $core_chains]
+lappend chains {*}[cut_chains [group_sequence [dict get $groups ring_clk]] 1]
 
 # Connect a net to a pin, making one for an output that has none
 proc net_of_output {iterm name} {
@@ -108,8 +216,9 @@ proc net_of_output {iterm name} {
 
 # Stitch each chain from scan_in[i] to scan_out[i]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set all_hops 0
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set flops [lindex $chains $chain]
+  set steps [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set previous [$scan_in getNet]
@@ -117,6 +226,21 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+
+  set flops {}
+  set visited [dict create]
+  set hops 0
+  set last_group ""
+  foreach step $steps {
+    set group [lindex $step 0]
+    if {$last_group ne "" && $group ne $last_group} {
+      incr hops
+    }
+    set last_group $group
+    dict set visited $group 1
+    lappend flops {*}[lindex $step 3]
+  }
+  incr all_hops $hops
 
   foreach flop $flops {
     set si [$flop findITerm SI]
@@ -147,10 +271,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   $scan_out connect $previous
 
-  set last [lindex $flops end]
-  puts [format "scan: chain %d has %d flops, from %s to %s" $chain [llength $flops] \
-    [[lindex $flops 0] getName] [$last getName]]
+  puts [format "scan: chain %d has %d flops in %d groups with %d hops between groups, from %s to %s" \
+    $chain [llength $flops] [dict size $visited] $hops [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
+puts "scan: $all_hops hops between groups in [llength $chains] chains"
 
 # Check the clock gates' test enable
 set gates 0

@@ -372,11 +372,13 @@ proc next_in_chain {net port} {
   return {}
 }
 
-proc clock_root {iterm} {
+# Follow a clock pin back to its port, noting the first clock gate above it
+proc clock_source {iterm} {
+  set gate ""
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver "NULL"
     foreach candidate [$net getITerms] {
@@ -385,43 +387,99 @@ proc clock_root {iterm} {
       }
     }
     if {$driver eq "NULL"} {
-      return ""
+      return [list "" $gate]
     }
     set inst [$driver getInst]
+    if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+    }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
     }
     if {$input eq "NULL"} {
-      return ""
+      return [list "" $gate]
     }
     set net [$input getNet]
   }
-  return ""
+  return [list "" $gate]
 }
 
+# Count the groups of each clock: flops under one clock gate, and the
+# ungated flops cut into regions the size of the largest gate group
 set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
 set stitched 0
+set gate_sizes [dict create]
+set ungated_flops [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+  dict set gate_sizes $clock {}
+  dict set ungated_flops $clock 0
+}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr scan_flops
+  if {[[$inst findITerm SI] getNet] ne "NULL"} {
     incr stitched
   }
+  lassign [clock_source [$inst findITerm CLK]] clock gate
+  if {![dict exists $gate_sizes $clock]} continue
+  if {$gate eq ""} {
+    dict incr ungated_flops $clock
+  } else {
+    dict update gate_sizes $clock sizes {
+      dict incr sizes $gate
+    }
+  }
 }
+
+set region_size 0
+dict for {clock sizes} $gate_sizes {
+  dict for {gate size} $sizes {
+    set region_size [expr {max($region_size, $size)}]
+  }
+}
+
+# A region holds at least one flop less than its share, since a
+# synchronizer pair is never split between two regions
+set group_sizes [dict create]
+dict for {clock sizes} $gate_sizes {
+  set flops [dict get $ungated_flops $clock]
+  set regions [expr {$flops == 0 ? 0 : $region_size == 0 ? 1 : ($flops + $region_size - 1) / $region_size}]
+  set list [dict values $sizes]
+  for {set region 0} {$region < $regions} {incr region} {
+    lappend list [expr {max(1, $flops / $regions - 1)}]
+  }
+  dict set group_sizes $clock [lsort -integer $list]
+  puts "check: $clock has [dict size $sizes] clock-gate groups and $flops ungated flops in $regions regions, [llength $list] groups"
+}
+
+# Bound the hops of one chain of a given length. Every group that the chain
+# enters and leaves again is whole, so at most the smallest groups that fit
+# in its length, plus a split group at each end, can be visited.
+proc hop_bound {sizes length} {
+  set whole 0
+  set sum 0
+  foreach size $sizes {
+    incr sum $size
+    if {$sum > $length - 2} break
+    incr whole
+  }
+  return [expr {min([llength $sizes], $whole + 2) - 1}]
+}
+
 if {$stitched == 0} {
   puts "SKIP scan: chains not stitched yet"
 } else {
   set in_chains 0
+  set clock_hops [dict create]
   for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set mixed 0
+    set hops 0
     set last ""
+    set last_group ""
     set ended 0
     for {set step 0} {$step < 20000 && $net ne "NULL"} {incr step} {
       lassign [next_in_chain $net "scan_out\[$chain\]"] kind object
@@ -432,18 +490,34 @@ if {$stitched == 0} {
         break
       }
       incr length
-      if {[clock_root [$object findITerm CLK]] ne $clock} {
+      lassign [clock_source [$object findITerm CLK]] root gate
+      if {$root ne $clock} {
         incr mixed
       }
+      set group [expr {$gate eq "" ? "ungated $root" : $gate}]
+      if {$length > 1 && $group ne $last_group} {
+        incr hops
+      }
+      set last_group $group
       set last [$object getName]
       set net [[$object findITerm QN] getNet]
     }
     incr in_chains $length
+    dict incr clock_hops $clock $hops
     set ends_on_first_stage [regexp {_sync\.meta} $last]
     verdict [expr {$ended && $mixed == 0 && !$ends_on_first_stage && $length > 0}] \
       "scan: chain $chain on $clock, $length flops, [expr {$ended ? "reaches scan_out\[$chain\]" : "does not reach its scan_out"}], $mixed on another clock, ends on $last"
+    set bound [hop_bound [dict get $group_sizes $clock] $length]
+    verdict [expr {$hops <= $bound}] "scan: chain $chain has $hops hops between clock-gate groups (bound $bound)"
   }
   verdict [expr {$in_chains == $scan_flops}] "scan: $in_chains of $scan_flops scan flops are in the [llength $chain_clocks] chains"
+
+  # Each cut between two chains of a clock may split one group
+  dict for {clock hops} $clock_hops {
+    set chains [llength [lsearch -all $chain_clocks $clock]]
+    set bound [expr {[llength [dict get $group_sizes $clock]] + ($chains - 1) - $chains}]
+    verdict [expr {$hops <= $bound}] "scan: $hops hops between clock-gate groups in the $clock chains together (bound $bound)"
+  }
 }
 
 if {$failures > 0} {
