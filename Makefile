@@ -14,9 +14,13 @@ endif
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/guillemot_rpe/base
 
-# The platform overwrites DONT_USE_CELLS, so it is given on make's command
-# line. DFFHQx4 has no scan twin. Synthesis maps to RVT flops and gates
-# alone; the scan flops come in after the floorplan and may then be sized.
+# Cells that no step may use. The platform overwrites DONT_USE_CELLS, so
+# the list is given on make's command line. The weak x1p and xp cells stay
+# out of synthesis, design and setup repair. They include the HB delay
+# cells, which the hold repair call alone admits (HOLD_CELLS in
+# flow/config.mk). Clock gates come only from the RTL's wrapper, and
+# DFFHQx4 has no scan twin. Synthesis maps to RVT flops and gates alone;
+# the scan flops come in after the floorplan and may then be sized.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SYNTH_DONT_USE := $(DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
 

@@ -264,9 +264,71 @@ Clock gating is explicit. Accumulator entries, weight registers, list entries
 and staging registers are gated by ``rpe_clock_gate``, which wraps
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable.
 
-In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0
-to 6 hold the ``clk`` registers and chain 7 the ``ring_clk`` registers, so no
-chain mixes clocks. No chain ends on a synchronizer's first stage.
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has eight scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``
+on the west edge, all shifted with ``scan_en``. Chains 0 to 6 hold the 8,158
+``clk`` flops and chain 7 the 853 ``ring_clk`` flops, so no chain mixes
+clocks. The seven ``clk`` chains differ in length by at most two flops. A
+synchronizer's first stage is always followed by its own second stage, so no
+chain ends on a first stage.
+
+The chains are stitched after the first global placement, when the clock gates
+are known and the clock tree is not yet built. They follow the clock-gate
+groups, so that a scan input and the flop before it sit on one gate's branch
+wherever possible. A group holds the flops under one clock gate, which is the
+first gate above the flop's clock pin through buffers and inverters. The
+ungated flops of each clock form regions of their own. They are cut along x
+into regions of equal count, as many as are needed to keep each region no
+larger than the largest gate group (192 flops).
+
+Each clock's groups are visited from west to east by their mean x, and each
+group's flops along a serpentine of columns, so a chain changes group only
+between groups. The sequence is then cut into chains of equal length. A cut is
+the only place where a group is split between two chains. Chain 0 starts at
+the west end and chain 6 ends at the east end of the block, so you will find
+long scan port nets to the eastern chains. The flow buffers these nets like
+any other.
+
+Hops between groups
+^^^^^^^^^^^^^^^^^^^
+
+A hop is a scan input whose previous flop is under another clock gate, or
+where one of the two flops is gated and the other is not. The hops set most of
+the hold repair on the scan paths, because the two clock branches reach the
+flops at different times.
+
+Let a clock have G groups and C chains. A chain that visits each group once
+holds one run of flops per group, and each of the C - 1 cuts adds at most one
+run. The chains of the clock then hold at most G + C - 1 runs, and their hops
+together are at most G + C - 1 - C = G - 1. A split group costs a hop in each
+of the two chains that share it.
+
+One chain of L flops that touches m groups holds m - 2 of them whole, since
+only its first and last group can be shared. The m - 2 whole groups are at
+least as large as the m - 2 smallest groups of the clock. If k is the largest
+number of the smallest groups whose flops add up to at most L - 2, a chain can
+have no more than min(G, k + 2) - 1 hops.
+
+The floorplan check derives both bounds from the placed database in this way
+and fails when a chain or a clock goes over. It counts the groups with the
+region rule above, which uses flop counts alone. It does not count a step
+between two ungated regions of one clock as a hop, because the later placement
+moves flops across region edges, and both flops hang on the clock root.
+
+==========  =====  ===============  =======  ======  ============  ===========
+Clock       Gates  Ungated flops    Regions  Groups  Bound, clock  Bound, chain
+==========  =====  ===============  =======  ======  ============  ===========
+clk         66     2,629            14       80      79            39
+ring_clk    0      853              5        5       4             4
+==========  =====  ===============  =======  ======  ============  ===========
+
+The chain bound for ``clk`` is set by the 32 entry gates of the suppression
+unit (30 flops each) and the six 32-flop gates of the window and array, which
+together fit in one chain of 1,165 flops.
 
 Unit interfaces
 ---------------
@@ -349,7 +411,8 @@ Die, with 2.7 um and 0.54 um margins    359.10 x 71.82 um
 These are the figures of the run after the switch to ABC's delay mapper (run
 04 in ``runs/``). The core height of 70.74 um leaves 70.74 - 2 x 16.72 =
 37.3 um between two banks lying on their side on opposite edges, for the
-array and the weight bus. Data flow runs west to east along the strip: the pyramid under the
+array and the weight bus. Data flow runs west to east along the strip: the
+pyramid under the
 ``pix_`` pins at the west end of the north edge, the grid buffers, the feature
 banks, the array between the weight banks, and the heatmap, suppression,
 candidate registers and ring logic at the east end. The ``cand_`` pins are on
@@ -485,22 +548,85 @@ because the port delays count from the mean arrival at the port registers.
 The SRAM clock pins are taken off the macro tree, which would clock them well
 ahead of the registers, and are hung on the register tree after it is built.
 Each SRAM gets a clock buffer of its own beside its clock pins, driven from
-the tree net whose arrival comes closest to 40 ps ahead of the registers
-around the SRAM. Only the east end reaches that lead: at the tree build of
-run 13 the fakerams and the heat buffer arrived 20 to 41 ps ahead of their
-registers. The west end holds the tree's latest branches, and no tree net
-within 80 um of the pyramid and grid buffers arrives early enough, so those
-regfiles arrived 8 to 32 ps after their registers. A tap higher in the tree
-would need a branch of its own across more than 100 um of the strip, whose
-delay takes the lead back. The plan therefore asks for no lead at the west
-end. The macros' hold (50 ps, 55 ps with the 10 % derate of typical-only
-views) is met by the flow's hold repair instead, and the clock report gives
-the hold buffers in front of the SRAM inputs and the worst hold slack there.
-On run 13's routed layout the SRAM clock pins arrived 31 ps ahead to 45 ps
-after the mean of all registers at SS, the west-end regfiles latest, and 334
-hold buffers stood in front of 312 of the 1,422 SRAM inputs, with a worst
-hold slack of 14.2 ps there.
+the tree net that clocks it closest to 45 ps ahead of the ``clk`` registers
+that drive its inputs, at the fast corner (``flow/post_cts.tcl``). A shorter
+lead counts double in that choice.
+
+The lead is aimed at FF, because that is where the macros' hold is checked.
+Sign-off checks it at 50 ps, since the 10 % derate of the typical-only views
+applies to the macros' cell delays and not to their checks. A lead aimed at SS
+does not carry over to FF by the tree's ratio alone. On the release 1.1 layout
+the lead at FF was about 0.60 times the lead at SS plus 8.6 ps over the 18
+SRAM clock pins, up to 5.3 ps off at single pins, because the SRAM's own
+buffer and its wire scale less than the tree (0.51 to 0.54 against 0.60).
+
+The lead is bounded by the setup slack of the macro's input paths at SS and by
+the hold slack of its read paths at FF. On the release 1.1 layout these were
+at least 228 ps and 150 ps, so neither binds near 45 ps. The lead that leaves
++13 ps of hold at FF at every input with no delay cell in front of it was
+44.7 ps for ``u_fmap0``, 21.0 ps for ``u_fmap1`` and 42.4 ps for ``u_lb_heat``
+(write data), and the weight banks' inputs held more than 54 ps with none.
+Hence 45 ps. Only the east end can reach it. Tree nets that arrive early
+enough at FF lie within 50 um of ``u_fmap0``, while no tree net within 80 um of
+the pyramid and grid buffers does, because the west end holds the tree's
+latest branches. A tap higher in the tree would need a branch of its own
+across more than 100 um of the strip, whose delay takes the lead back. The
+west-end regfiles therefore take the earliest net in reach, and their hold is
+met by delay cells. The clock report (``scripts/clock_report.tcl``) gives each
+SRAM clock pin's lead at FF and SS, its worst input setup at SS and hold at
+FF, and the hold buffers in front of its inputs.
+
 The ``ring_clk`` tree is local to the east end.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired twice, after the tree (``flow/post_cts.tcl``) and after
+global route (``flow/global_route_repair.tcl``, which takes the place of the
+flow's incremental repair). Each step repairs slew, capacitance and fanout
+first, then setup, and then hold on a call of its own
+(``flow/repair_hold.tcl``), at the SS and FF libraries with ``scan_en``
+free, so that one repair covers the checks of both modes. Only the hold call
+may use the RVT delay cells ``HB1xp67`` to ``HB4xp67``. The don't-use list
+(Makefile) keeps every weak ``x1p`` and ``xp`` cell, these four among them,
+out of synthesis and of design and setup repair, because a delay cell on a
+setup path costs the slack that the 10 ps setup target needs.
+
+A hold endpoint at sign-off must keep at least +5 ps, so that the ECO's new
+detailed route, which moved a base endpoint by 3.1 ps in release 1.0, cannot
+take it below zero. A repair step leaves every endpoint at its margin or above
+in its own view, so the margin is the floor plus the error of that view
+against the extraction at the endpoints that end near the margin. The error is
+read at single endpoints, not between the two worst figures, because the
+repair leaves many endpoints at the margin and sign-off's worst is the one
+whose estimate erred most. Run 28 measured it on the release 1.1 layout, for
+the view after global route against sign-off at FF (ps, the view's slack less
+sign-off's):
+
+==========  ==========  ========  ======================  =====  ======
+Class       95th        Largest   Sign-off's three worst  Floor  Margin
+            percentile                                           needed
+==========  ==========  ========  ======================  =====  ======
+Scan input  4.6         8.7       9.4                     5      14.4
+Flop D      7.5         39.4                              5      12.5
+SRAM input  6.6         7.6       12.4, 9.7               5      17.4
+==========  ==========  ========  ======================  =====  ======
+
+The first two columns are over the endpoints that the step after global route
+repaired, and the third gives the error at sign-off's three worst endpoints.
+The flop input with the 39.4 ps error still read +19 ps or more at sign-off,
+since no flop input read less, so the 95th percentile stands for that class.
+Over all 526 endpoints under 25 ps at sign-off the 95th percentile is 8.2 ps.
+
+The repair takes one margin per call, so each step uses the largest need,
+18 ps, for every class. The scan and flop inputs get a few ps more than they
+need, which costs few delay cells once the chains follow the clock gates.
+The view after the tree erred less than the view after global route on that
+layout (95th percentile 5.9 ps over every endpoint behind its buffers, mean
+-0.3 ps), and the step after global route repairs what the route's estimate
+moves, so the tree's step uses the same 18 ps. An endpoint that ends under
+the floor all the same is repaired on the routed layout's extraction by the
+hold floor stage.
 
 Budgets
 -------
@@ -580,7 +706,8 @@ endpoint.
 
 The new gates are placed among the accumulator operand registers, which the
 base placement spreads over x 30 to 170 um, west of the weight banks: each OR
-gate beside its register, and the predecoder near their middle (run 19). The flop joins an existing ``ring_clk``
+gate beside its register, and the predecoder near their middle (run 19). The
+flop joins an existing ``ring_clk``
 leaf at the east end and scan chain 7. The clock tree and the macros are not
 changed.
 

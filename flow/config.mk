@@ -80,9 +80,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_repair.tcl
 
-# Sign-off read hold 14 ps worse than the flow on the first routed layout
-export HOLD_SLACK_MARGIN = 25
+# Repair margins
+# Hold repair runs after the tree and again after global route, each time
+# on its own call after design and setup repair (repair_hold.tcl). The
+# margins cover the sign-off floor of 5 ps and the tail of the estimate's
+# error against the extraction near the margin, as the specification
+# derives them by endpoint class (Clock tree, Hold repair).
 export SETUP_SLACK_MARGIN = 0
+export CTS_HOLD_MARGIN = 18
+export GRT_HOLD_MARGIN = 18
+
+# Only the hold repair call may use the RVT delay cells
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Clock tree
 # LVT buffers keep the insertion near the specification's 300 ps at SS;
@@ -91,6 +100,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Global route
+# The hook repairs design, setup and then hold in place of the flow's
+# incremental repair
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

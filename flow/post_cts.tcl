@@ -10,22 +10,23 @@ sta::worst_slack_cmd max
 
 set block [ord::get_db_block]
 set ::clock_dbu [$block getDbUnitsPerMicron]
-set lead 40e-12
+# The lead is aimed at the fast corner, where the macros' hold is checked
+set lead 45e-12
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc slow_arrival {pin_name} {
+proc clk_arrival {pin_name corner} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
     return ""
   }
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times clk slow]} {
+  if {![dict exists $times clk $corner]} {
     return ""
   }
-  return [dict get $times clk slow]
+  return [dict get $times clk $corner]
 }
 
 # Walk the clk tree through its buffers, but not through the clock gates,
@@ -42,7 +43,7 @@ while {[llength $pending]} {
     lappend points [centre [$inst getBBox]]
     if {![$iterm isInputSignal]} continue
     set master [$inst getMaster]
-    set arrival [slow_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set arrival [clk_arrival "[$inst getName]/[[$iterm getMTerm] getName]" fast]
     if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -79,14 +80,41 @@ proc nearby_arrival {x y reach} {
   return [expr {$sum / $count}]
 }
 
+# Mean arrival of the clk registers that drive a macro's inputs
+proc fanin_arrival {inst_name} {
+  set inputs {}
+  foreach pin [get_pins -quiet $inst_name/*] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    # Keep the scan flops' clock pins
+    if {![regexp {^(.*)/CLK$} [get_full_name $start] -> flop_name]} continue
+    set flop [[ord::get_db_block] findInst [string map [list {[} {\[} {]} {\]}] $flop_name]]
+    if {$flop eq "NULL" || ![string match SDFH* [[$flop getMaster] getName]]} continue
+    set arrival [clk_arrival [get_full_name $start] fast]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
 # Give each SRAM a clock buffer of its own beside its clock pins, and drive
-# it from the tree net whose sinks arrive about 40 ps before the registers
-# around the SRAM, less the buffer's own delay. A loaded leaf net alone
-# would clock the SRAM late. Up to three nets are tried and the SRAM pin's
-# arrival measured, and the closest is kept. The buffer's delay with
-# the wire to it is about 55 ps at the slow corner.
+# it from the tree net that clocks the SRAM 45 ps ahead of the registers
+# that drive its inputs at the fast corner, less the buffer's own delay. A
+# loaded leaf net alone would clock the SRAM late. Up to three nets are
+# tried and the SRAM pin's arrival measured, and the closest is kept, a
+# shorter lead counting double. The buffer's delay with the wire to it is
+# about 35 ps at the fast corner.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffer_delay 55e-12
+set buffer_delay 35e-12
 set macros {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
@@ -97,10 +125,10 @@ dict for {inst_name pin_names} $macros {
   set inst [$block findInst $inst_name]
   set first [$inst findITerm [lindex $pin_names 0]]
   lassign [centre [$first getBBox]] x y
-  set reference ""
+  set reference [fanin_arrival $inst_name]
   foreach reach {30 60 120 400} {
-    set reference [nearby_arrival $x $y $reach]
     if {$reference ne ""} break
+    set reference [nearby_arrival $x $y $reach]
   }
   set target [expr {$reference - $lead}]
 
@@ -135,9 +163,9 @@ dict for {inst_name pin_names} $macros {
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set arrival [slow_arrival "$inst_name/[lindex $pin_names 0]"]
+    set arrival [clk_arrival "$inst_name/[lindex $pin_names 0]" fast]
     if {$arrival eq ""} continue
-    set error [expr {abs($arrival - $target)}]
+    set error [expr {$arrival > $target ? 2 * ($arrival - $target) : $target - $arrival}]
     puts [format "clock: %s tried on %s, %.0f ps for a target of %.0f ps" $inst_name [$net getName] \
       [expr {$arrival * 1e12}] [expr {$target * 1e12}]]
     if {$best eq "" || $error < [lindex $best 0]} {
@@ -147,23 +175,31 @@ dict for {inst_name pin_names} $macros {
   }
   lassign $best error net arrival
   [$buffer findITerm A] connect $net
-  puts [format "clock: %s on %s through %s, %.0f ps against %.0f ps for the registers around it" \
-    $inst_name [$net getName] [$buffer getName] [expr {$arrival * 1e12}] [expr {$reference * 1e12}]]
+  puts [format "clock: %s on %s through %s, %.0f ps against %.0f ps for its registers at FF, a lead of %.0f ps" \
+    $inst_name [$net getName] [$buffer getName] [expr {$arrival * 1e12}] [expr {$reference * 1e12}] \
+    [expr {($reference - $arrival) * 1e12}]]
 }
 
-# Repair setup and hold at both corners with the SRAMs clocked
+# Report the SRAM clock arrivals
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
-  set arrival [slow_arrival "$inst_name/$pin_name"]
-  if {$arrival ne ""} {
-    puts [format "clock: %s/%s arrives at %.0f ps (slow)" $inst_name $pin_name [expr {$arrival * 1e12}]]
+  set fast [clk_arrival "$inst_name/$pin_name" fast]
+  set slow [clk_arrival "$inst_name/$pin_name" slow]
+  if {$fast ne "" && $slow ne ""} {
+    puts [format "clock: %s/%s arrives at %.0f ps (fast) and %.0f ps (slow)" $inst_name $pin_name \
+      [expr {$fast * 1e12}] [expr {$slow * 1e12}]]
   }
 }
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+
+# Repair design and setup first, then hold on its own call
+source $::env(FLOW_SCRIPTS)/repair_hold.tcl
+repair_design_helper
+repair_timing_helper -setup
+repair_hold_step $::env(CTS_HOLD_MARGIN)
 detailed_placement
 
 # Connect the supply pins of the repair buffers

@@ -29,11 +29,12 @@ vt-share:
 		| tee $(OWN_CHECKS_OUT)/vt_share.log
 	@echo "vt-share: PASS"
 
-# insertion and port-register skew at SS, TT and FF on the routed layout
+# insertion and port-register skew at SS, TT and FF, and the SRAM clock
+# lead, on the routed layout
 final-clock-report:
 	@test -f $(FINAL_ODB) -a -f $(FINAL_SPEF) || { echo "final-clock-report: FAIL, no final database or SPEF (run make finish first)"; exit 1; }
 	@mkdir -p $(OWN_CHECKS_OUT)
-	set -o pipefail; CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) \
+	set -o pipefail; CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_OUT=$(OWN_CHECKS_OUT) \
 		openroad -exit -no_init -no_splash -threads 1 scripts/clock_report.tcl 2>&1 | tee $(OWN_CHECKS_OUT)/final_clock_report.log
 
 # utilization, macros, pin sides, aspect and scan plan on the routed layout
