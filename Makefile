@@ -63,7 +63,16 @@ cts: place
 route: cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
 
+# Hold floor on the routed base (flow/hold_floor.mk), once for each new
+# 5_route.odb, before the finishing steps
+HOLD_FLOOR_DONE := $(FLOW_RESULTS)/5_4_hold_floor.done
+
+$(HOLD_FLOOR_DONE): $(FLOW_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory hold-floor
+	touch $@
+
 finish: route
+	$(MAKE) --no-print-directory $(HOLD_FLOOR_DONE)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
 flow: finish
@@ -204,6 +213,7 @@ flow-ci: global-place
 
 include tests.mk
 include scripts/own_checks.mk
+include flow/hold_floor.mk
 include eco/eco.mk
 
 # ---------------------------------------------------------------------------
