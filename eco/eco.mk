@@ -85,7 +85,8 @@ eco-layout: eco-synth
 
 # The ECO's final layout, made again when the base layout or the ECO's
 # patches and scripts are newer than it
-ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_repair.tcl eco/eco_route.tcl eco/eco_count.tcl eco/netlist_compare.tcl
+ECO_INPUTS := $(ECO_PATCHES) eco/eco.mk eco/eco_layout.tcl eco/eco_repair.tcl eco/eco_route.tcl eco/eco_count.tcl eco/netlist_compare.tcl \
+	eco/eco_hold.tcl eco/eco_frozen.tcl flow/hold_floor_check.tcl flow/hold_corner.tcl
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 
@@ -118,6 +119,11 @@ redo-eco-route:
 	@echo "eco-layout: routing $(ECO_RESULTS)/eco_grt.odb on $(ECO_THREADS) threads"
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run
+	$(ECO_ORFS) $(ECO_RUN_VARS) RUN_SCRIPT=$(CURDIR)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold run
+	ECO_FROZEN_CONFIG=$(ECO_SIGNOFF_CONFIG) ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb \
+		ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_HOLD_ADDED=$(ECO_RESULTS)/eco_hold_added.txt \
+		openroad -exit -no_init -no_splash -threads 1 eco/eco_frozen.tcl 2>&1 \
+		| tee $(ECO_FLOW_WORK)/logs/asap7/guillemot_rpe/eco/eco_frozen.log
 	$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	@echo "eco-layout: wrote $(ECO_RESULTS)/6_final.odb, 6_final.sdc and 6_final.gds"
