@@ -44,13 +44,16 @@ final-floorplan:
 	set -o pipefail; CHECK_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(PLACED_FLOORPLAN_ODB) CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(OWN_CHECKS_OUT)/final_floorplan.log
 
-# pin access alone on the placed database, before any detailed route
-PLACED_DP_ODB := $(OWN_CHECKS_RESULTS)/3_place.odb
+# pin access alone on the placed database after the tree, before any
+# detailed route; it holds the tree, the repair cells and the delay cells
+PLACED_DP_ODB := $(OWN_CHECKS_RESULTS)/4_cts.odb
+HOLD_CELLS := $(shell sed -n 's/^export HOLD_CELLS = //p' flow/config.mk)
 
 pin-access:
-	@test -f $(PLACED_DP_ODB) || { echo "pin-access: FAIL, no placed database $(PLACED_DP_ODB) (run make place first)"; exit 1; }
+	@test -f $(PLACED_DP_ODB) || { echo "pin-access: FAIL, no placed database $(PLACED_DP_ODB) (run make cts first)"; exit 1; }
 	@mkdir -p build
-	set -o pipefail; PIN_ACCESS_ODB=$(PLACED_DP_ODB) openroad -exit -no_init -no_splash -threads 4 scripts/pin_access.tcl 2>&1 \
+	set -o pipefail; PIN_ACCESS_ODB=$(PLACED_DP_ODB) HOLD_CELLS="$(HOLD_CELLS)" \
+		openroad -exit -no_init -no_splash -threads 4 scripts/pin_access.tcl 2>&1 \
 		| tee build/pin_access.log
 	@grep -q "Complete pin access" build/pin_access.log || { echo "pin-access: FAIL, pin access did not complete"; exit 1; }
 	@for count in stdCellPinNoAp macroNoAp; do \
