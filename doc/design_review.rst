@@ -348,3 +348,93 @@ stage did not repeat itself, and its one script fix is in release 1.1.
      - Two runs of the first half with the fix gave the same databases, and
        run 26 rebuilt the ECO layout with the fix: its final netlist and DEF
        equal run 21's.
+
+Hold recovery revision
+----------------------
+
+The plan's hold recovery revision was read once against the release layout's
+records (hold figures, measurements, scan stitch, flow settings, clock tree
+hooks and the ECO's layout script) by a reader who had no part in it. The
+rows below give the faults found and the runs that cover them. Run 37 is the
+base layout that ``make`` builds with the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - HR-1
+     - high
+     - A hold repair on the routed base that relies on an incremental
+       detailed route cannot finish on this layout, which stopped at pass 2
+       with DRT-1231 on a pin that the route had not touched. A stage that
+       routes every net again after it repairs changes the wires that it
+       repaired against.
+     - The hold floor stage (``flow/hold_floor.tcl``) runs its repair only
+       where the routed base's extraction finds an endpoint under +5 ps. It
+       then routes as the ECO does (global route for the changed nets, a full
+       detailed route), extracts and checks again, and reports the cells that
+       it adds. The repair margins before it are set so that it should find
+       nothing.
+     - The stage passed release 1.1's routed base on its extraction (every
+       endpoint within 0.01 ps of sign-off's record) and failed on a missing
+       database and on constraints that leave registers unclocked. Run 37's
+       record gives what it found on the new base.
+   * - HR-2
+     - high
+     - The ECO routes every net again, which moved a base endpoint by 3.1 ps
+       in release 1.0, and the ECO could not repair a base path, since its
+       repair leaves every base cell alone and it had no hold step. A base
+       repaired to just above zero would fail in the ECO.
+     - The base keeps every hold endpoint at +5 ps or more at sign-off
+       (margins and the hold floor stage). The ECO stage checks hold after
+       its route (``eco/eco_hold.tcl``) and may buffer base nets within its
+       300 cells, and ``eco/eco_frozen.tcl`` checks that the frozen
+       exceptions name exactly the cells that the ECO changes.
+     - On release 1.1's ECO layout the check read +14.69 ps and passed, and
+       with a raised test floor it added delay cells up to the 300-cell
+       limit and failed beyond it. The frozen check passed on that layout and
+       failed on an extra and on a missing name. The ECO revision on the new
+       base is made by ``make signoff``.
+   * - HR-3
+     - high
+     - The 25 ps repair margin rested on a 14 ps gap read on a layout that was
+       not kept, and the 7.0 ps gap of the release layout is the difference
+       between two worst figures at different endpoints. At single endpoints
+       near the margin the error of the flow's view reaches 9.4 ps (a scan
+       input) and 12.4 ps (an SRAM address).
+     - The specification derives the margin by endpoint class from the error
+       at single endpoints (Clock tree, Hold repair): 14.4 ps for scan
+       inputs, 12.5 ps for flop inputs and 17.4 ps for SRAM inputs with the
+       +5 ps floor. One margin serves a repair call, so both steps use 18 ps.
+     - Runs 33 to 36 at global route (hold buffers by class, flow's hold
+       view), and run 37 against its extraction.
+   * - HR-4
+     - medium
+     - The SRAM clock lead was aimed and measured at SS only, while the
+       macros' hold that it serves is checked at FF, and no tree net near the
+       west end arrives early enough to give those regfiles a lead.
+     - Each SRAM is aimed at 45 ps ahead of the registers that drive its
+       inputs, at FF, derived from the release layout's input hold and setup
+       (run 32). The clock report gives each SRAM's lead at FF and SS, its
+       input setup and hold and the hold buffers in front of it. The
+       west-end regfiles take the earliest net in reach, and delay cells meet
+       the rest of their hold.
+     - Run 32 (release layout), runs 35 and 36 (leads of 36 to 58 ps at the
+       east end at the tree), the clock report on run 37.
+   * - HR-5
+     - medium
+     - One don't-use list per stage cannot keep the ``HB`` delay cells to
+       hold repair: the flow's repair after global route, and the tree
+       hook's, repair setup and hold in one call.
+     - Both hooks repair design, then setup, then hold on a call of its own
+       (``flow/repair_hold.tcl``), which alone admits ``HB1xp67`` to
+       ``HB4xp67``. The hook after global route takes the place of the flow's
+       incremental repair.
+     - Runs 33 to 36: every hold buffer is ``HB4xp67``, and ``HB`` cells
+       appear nowhere else. ``make pin-access`` on run 36's tree passed with
+       1,010 of them.

@@ -46,6 +46,11 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 29     e3254a4  reset-length bench     n/a       n/a       n/a       n/a       n/a     n/a         ``29_reset_rules.rst``
 30     e3254a4  function, mutants      n/a       n/a       n/a       n/a       n/a     n/a         ``29_reset_rules.rst``
 31     e3254a4  ECO bench              n/a       n/a       n/a       n/a       n/a     n/a         ``29_reset_rules.rst``
+32     de467c9  clock report measured  n/a       n/a       n/a       n/a       n/a     n/a         ``32_hold_recovery_trials.rst``
+33     trial    global route           -2.14     -0.002    +15.01    0         n/a     13,965      ``32_hold_recovery_trials.rst``
+34     trial    global route           +0.09     0         +14.96    0         n/a     13,620      ``32_hold_recovery_trials.rst``
+35     trial    global route           +0.16     0         +15.02    0         n/a     13,600      ``32_hold_recovery_trials.rst``
+36     91b0ff4  global route           -0.09     -0.0001   +18.00    0         n/a     13,634      ``32_hold_recovery_trials.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
 
 Pictures

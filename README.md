@@ -106,7 +106,10 @@ configurations (`make power-sources`). The flow runs on 12 threads, pinned in
 ## Building and signing off
 
 `make signoff` builds and signs off both revisions. It builds the base to
-GDS, makes the ECO stage on the base's final layout while the base's sign-off
+GDS, with the hold floor stage between the detailed route and the finishing
+steps (`make hold-floor`: the routed base is extracted and every hold
+endpoint must keep +5 ps, or it is repaired and routed again), makes the ECO
+stage on the base's final layout while the base's sign-off
 runs beside it, and then signs off the ECO. Each revision gets the sign-off
 command (`signoff/guillemot_rpe.toml`, `signoff/guillemot_rpe_eco.toml`) and
 the project's own checks on its final layout: the four-state reset check on
@@ -136,13 +139,14 @@ already times the whole layout flat.
 | `make function` | runs the bench alone |
 | `make reset-length` | runs the bench at the minimum reset lengths, with synchronizers that resolve late |
 | `make array-sizes` | synthesizes the array alone at 6, 8 and 12 columns |
-| `make clock-report` | reports insertion and port-register skew of the built tree at SS, TT and FF |
-| `make pin-access` | runs the router's pin access alone on the placed database and fails on any pin without an access point |
+| `make clock-report` | reports insertion and port-register skew of the built tree at SS, TT and FF, and each SRAM's clock lead, input slack and hold buffers |
+| `make pin-access` | runs the router's pin access alone on the placed database after the tree, where the delay cells stand, and fails on any pin without an access point |
+| `make hold-floor` | checks the routed base's hold against +5 ps on its extraction, and repairs and routes it again where an endpoint is under |
 | `make measure` | measures power by group, cells by origin and setup slack spread of a final layout into `build/measure` (run 22) |
 | `make -j3 measure-hold` | measures hold slack by endpoint class and the hold buffers' share of it, and needs the base's sign-off folder in `MEASURE_SIGNOFF` (run 28) |
 | `make views` | writes each revision's hand-off views into `build/views/base` and `build/views/eco`: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and an SDC for each mode |
 | `make views-check REVISION=base` | checks one revision's view set |
 | `make eco-sources`, `eco-synth` | applies the patches in `eco/` to a copy of the sources in `build/eco`, then synthesizes the copy |
-| `make eco-layout` | patches the base's final layout to global route (`eco/eco_layout.tcl`, `eco/eco_repair.tcl`), then routes it (`eco/eco_route.tcl`) |
+| `make eco-layout` | patches the base's final layout to global route (`eco/eco_layout.tcl`, `eco/eco_repair.tcl`), routes it (`eco/eco_route.tcl`), checks and repairs its hold within the 300-cell budget (`eco/eco_hold.tcl`) and checks the frozen exceptions against the cells it changed (`eco/eco_frozen.tcl`) |
 | `make redo-eco-grt`, `redo-eco-route` | runs one half of the ECO layout stage again |
 | `make eco-signoff` | signs off the ECO revision and runs the own checks on it |
