@@ -179,7 +179,10 @@ The block has eight scan chains, full scan, and explicit clock gates whose
 test enable is ``scan_en``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
 ``ring_clk``. Scan flops invert their data through the chain, because the
 kit's scan flop has only an inverted output, so the test pattern generator must
-use the netlist that is delivered with the block.
+use the netlist that is delivered with the block. From release 1.2 on, each
+``clk`` chain visits the flops of one clock gate together, so the chain order
+differs from release 1.1's, and patterns must be generated again from the
+release 1.2 netlist.
 
 Hand-off views
 --------------

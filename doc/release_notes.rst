@@ -48,6 +48,29 @@ the list is empty (run 29).
   parasitics, 7.0 ps on this layout. Every hold delay is built of ``BUFx2``,
   because the platform's don't-use list removes the ``HB*xp67`` delay cells.
   These are figures, not targets.
+- **Scan order (integration).** Each ``clk`` chain now visits the
+  clock-gate groups from west to east, so that a chain crosses from one
+  gate's branch to another's only between groups (specification, Scan
+  chains). The chains keep their clocks, count, ports and lengths within two
+  flops of each other, but their order changes: a test program that names
+  flops by chain position must be generated again from the new netlist. The
+  floorplan check fails above the hop count that the specification derives
+  (runs 34 to 36).
+- **Hold repair.** Design, setup and hold are repaired in that order after
+  the tree and after global route, and only the hold call may use the
+  ``HB1xp67`` to ``HB4xp67`` delay cells. The margin is 18 ps at both steps,
+  derived by endpoint class (specification, Hold repair). At global route
+  the hold buffers fell from 12,660 to 1,124 (runs 33 to 36).
+- **SRAM clock lead.** Each SRAM is clocked 45 ps ahead of the registers
+  that drive its inputs at FF, where its hold is checked (run 32). The clock
+  report gives each SRAM's lead at FF and SS and the hold buffers in front of
+  it, and reads the SPEF once per corner, which moves its FF and TT figures
+  by up to 6 ps against release 1.1's report.
+- **Hold floor.** ``make`` extracts the routed base and holds every hold
+  endpoint at +5 ps or more, repairing and routing again where one is under
+  (``make hold-floor``). The ECO stage checks hold after its route and may
+  buffer base nets within its 300 cells, and a script checks its frozen
+  exceptions against the cells that it changes.
 
 Release 1.1
 -----------
