@@ -548,9 +548,13 @@ because the port delays count from the mean arrival at the port registers.
 The SRAM clock pins are taken off the macro tree, which would clock them well
 ahead of the registers, and are hung on the register tree after it is built.
 Each SRAM gets a clock buffer of its own beside its clock pins, driven from
-the tree net that clocks it closest to 45 ps ahead of the ``clk`` registers
+the leaf net that clocks it closest to 45 ps ahead of the ``clk`` registers
 that drive its inputs, at the fast corner (``flow/post_cts.tcl``). A shorter
-lead counts double in that choice.
+lead counts double in that choice. A leaf net is one that drives registers or
+clock gates. The buffer never hangs on a trunk net, because its wire would
+delay every register below that net: on run 36's tree, taps on trunk nets
+raised the latest register by 23 ps and the port-register skew from 28.7 to
+38.6 ps at SS (placement estimate, run 37's record).
 
 The lead is aimed at FF, because that is where the macros' hold is checked.
 Sign-off checks it at 50 ps, since the 10 % derate of the typical-only views

@@ -30,7 +30,11 @@ proc clk_arrival {pin_name corner} {
 }
 
 # Walk the clk tree through its buffers, but not through the clock gates,
-# and note the mean arrival at the sinks of each net and where they lie
+# and note the mean arrival at the sinks of each leaf net and where they
+# lie. Only a net that drives registers or clock gates may take an SRAM's
+# clock buffer. On a trunk net the buffer's wire delays every register
+# below it: taps on trunk nets raised the latest register by 23 ps at SS
+# (run 36).
 set tree_nets {}
 set ::register_sinks {}
 set pending [list [[$block findBTerm clk] getNet]]
@@ -38,6 +42,7 @@ while {[llength $pending]} {
   set pending [lassign $pending net]
   set points {}
   set arrivals {}
+  set leaf 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend points [centre [$inst getBBox]]
@@ -50,18 +55,21 @@ while {[llength $pending]} {
           lappend pending [$output getNet]
         }
       }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $arrival ne ""} {
-      lappend ::register_sinks [list {*}[centre [$inst getBBox]] $arrival]
+    } elseif {[$master isSequential] && $arrival ne ""} {
+      if {![string match ICG* [$master getName]]} {
+        lappend ::register_sinks [list {*}[centre [$inst getBBox]] $arrival]
+      }
+      set leaf 1
     }
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
   }
-  if {[llength $arrivals]} {
+  if {$leaf && [llength $arrivals]} {
     lappend tree_nets [list $net $points [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   }
 }
-puts "clock: [llength $tree_nets] clk tree nets, [llength $::register_sinks] register sinks on them"
+puts "clock: [llength $tree_nets] clk leaf nets, [llength $::register_sinks] register sinks on them"
 
 # Mean arrival of the registers within reach of a point
 proc nearby_arrival {x y reach} {
