@@ -355,7 +355,7 @@ Hold recovery revision
 The plan's hold recovery revision was read once against the release layout's
 records (hold figures, measurements, scan stitch, flow settings, clock tree
 hooks and the ECO's layout script) by a reader who had no part in it. The
-rows below give the faults found and the runs that cover them. Run 37 is the
+rows below give the faults found and the runs that cover them. Run 39 is the
 base layout that ``make`` builds with the revision.
 
 .. list-table::
@@ -382,7 +382,7 @@ base layout that ``make`` builds with the revision.
        nothing.
      - The stage passed release 1.1's routed base on its extraction (every
        endpoint within 0.01 ps of sign-off's record) and failed on a missing
-       database and on constraints that leave registers unclocked. Run 37's
+       database and on constraints that leave registers unclocked. Run 39's
        record gives what it found on the new base.
    * - HR-2
      - high
@@ -412,7 +412,7 @@ base layout that ``make`` builds with the revision.
        inputs, 12.5 ps for flop inputs and 17.4 ps for SRAM inputs with the
        +5 ps floor. One margin serves a repair call, so both steps use 18 ps.
      - Runs 33 to 36 at global route (hold buffers by class, flow's hold
-       view), and run 37 against its extraction.
+       view), and run 39 against its extraction.
    * - HR-4
      - medium
      - The SRAM clock lead was aimed and measured at SS only, while the
@@ -424,8 +424,8 @@ base layout that ``make`` builds with the revision.
        input setup and hold and the hold buffers in front of it. The
        west-end regfiles take the earliest net in reach, and delay cells meet
        the rest of their hold.
-     - Run 32 (release layout), runs 35 and 36 (leads of 36 to 58 ps at the
-       east end at the tree), the clock report on run 37.
+     - Run 32 (release layout), runs 35 to 38 (leads of 36 to 58 ps at the
+       east end at the tree), the clock report on run 39.
    * - HR-5
      - medium
      - One don't-use list per stage cannot keep the ``HB`` delay cells to

@@ -552,9 +552,10 @@ the leaf net that clocks it closest to 45 ps ahead of the ``clk`` registers
 that drive its inputs, at the fast corner (``flow/post_cts.tcl``). A shorter
 lead counts double in that choice. A leaf net is one that drives registers or
 clock gates. The buffer never hangs on a trunk net, because its wire would
-delay every register below that net: on run 36's tree, taps on trunk nets
-raised the latest register by 23 ps and the port-register skew from 28.7 to
-38.6 ps at SS (placement estimate, run 37's record).
+delay every register below that net. On one placement, the tree with taps on
+trunk nets (run 36) put the latest register at 429 ps and the port-register
+skew at 38.6 ps at SS, and the tree with taps on leaf nets only (run 38) at
+395 ps and 23.4 ps (placement estimate).
 
 The lead is aimed at FF, because that is where the macros' hold is checked.
 Sign-off checks it at 50 ps, since the 10 % derate of the typical-only views

@@ -1,5 +1,5 @@
-32 to 36: hold recovery judged at global route
-==============================================
+32 to 38: hold recovery judged at the tree and global route
+==========================================================
 
 Release 1.1's base layout holds 12,660 hold buffers, all ``BUFx2``, on
 10,162 endpoints (run 28). Runs 32 to 36 took the three causes that run 28
@@ -7,7 +7,9 @@ found one at a time, each judged after the tree and after global route.
 None of them was routed in detail. Runs 33 to 36 are trials: each ran the
 flow's stages from a saved database of an earlier run, in a copy of the
 working tree with the flow files as the commit named in the table, on 12
-threads. The layout of run 37 is the one that ``make`` builds.
+threads. Runs 37 and 38 changed where the SRAM clock buffers may hang, after
+run 36's tree was found to miss the port-register skew target. The layout
+of run 39 is the one that ``make`` builds.
 
 =====  ============================  =======================================
 Run    Start                         Changes against release 1.1's flow
@@ -20,6 +22,11 @@ Run    Start                         Changes against release 1.1's flow
 35     run 34's ``3_place.odb``      as 34, and the SRAM lead aimed at 45 ps
                                      at FF
 36     run 34's ``3_place.odb``      as 35, margin 18 ps (commit 91b0ff4)
+37     run 34's ``3_place.odb``      as 36, SRAM buffers on register leaf
+                                     nets only (tree only)
+38     run 34's ``3_place.odb``      as 36, SRAM buffers on nets that drive
+                                     registers or clock gates (tree only,
+                                     commit a43d8b7)
 =====  ============================  =======================================
 
 32: SRAM clock lead on the release layout
@@ -150,8 +157,45 @@ Cells leave out fill, taps and decaps, as the release's cell target counts them
 (run 22 gives 62,791 for run 20's final layout), and area leaves out fill
 and decaps only.
 
-Run 36's settings went into commit 91b0ff4, and run 37 builds that flow
-from a clean clone.
+37 and 38: clock skew
+---------------------
+
+The clock report on run 36's tree (placement estimate, which read release
+1.1's tree 18.4 ps against its final 12.1 ps) failed the port-register skew::
+
+   clock report: FAIL, clk skew at the port registers is 38.6 ps at SS, over 30 ps
+   clk      SS insertion mean  369.3 min  308.9 max  429.1 ps over  8158 registers; port registers  171, skew  38.6 ps, off the mean  59.3 ps
+
+Two causes showed in the paths. First, ten of the sixteen ``g_position``
+gates' subtrees came out one buffer deeper than in release 1.1 (their sinks
+span 108 to 114 um against 97 um), so the tree builder balanced the register
+tree with a third delay buffer at its root (25 in all against 12), which
+moved every register about 25 ps later. Second, the latest registers, the
+pixel input registers at x 12 to 27 um, hung below two trunk nets that also
+fed SRAM clock buffers of the west-end regfiles: ``clknet_3_2_0_clk_regs``
+drove two children and ``sram_clock_buffer_3`` 50 um away (a 60.6 ps stage),
+and ``clknet_1_0_1_clk_regs`` six loads spread over 65 um. Run 34, with the
+old lead rule on the same placement, read 406.3 ps and 28.7 ps.
+
+Run 37 allowed only nets that drive registers. The skew fell to 23.4 ps and
+the latest register to 394.9 ps, but the SRAMs lost their lead, because the
+register tree's leaves are its latest nets (28 to 51 ps late at FF). Run 38
+also allowed the leaves of the gate tree, which drive clock gates and arrive
+early::
+
+   clock: u_mac_array.u_wbank0.u_macro on clknet_leaf_7_clk through sram_clock_buffer_0, 162 ps against 215 ps for its registers at FF, a lead of 53 ps
+   clock: u_window.u_lb_grid3.u_macro on clknet_leaf_3_clk through sram_clock_buffer_10, 184 ps against 227 ps for its registers at FF, a lead of 43 ps
+   clock: u_pyramid.u_lb_half.u_macro on clknet_leaf_33_clk_regs through sram_clock_buffer_3, 275 ps against 225 ps for its registers at FF, a lead of -51 ps
+   clk      SS insertion mean  364.8 min  308.9 max  394.9 ps over  8158 registers; port registers  171, skew  23.4 ps, off the mean  30.0 ps
+
+After the tree's repair, run 37 held 1,731 hold buffers (51,850 cells) and
+run 38 1,050 (51,171 cells), against run 36's 1,010. The east SRAMs kept leads of 48 to 53 ps (``u_fmap1`` 19 ps), three grid
+buffers gained 36 to 43 ps, and ``u_lb_half`` found no early leaf within
+80 um and lags by 51 ps, so its inputs take more delay cells. The deeper
+gate subtrees were left as they are, and the insertion is reported, not
+met: 364.8 ps on average at SS in this estimate against about 300 ps.
+
+Run 38's rule went into commit a43d8b7, from which run 39 builds the base.
 
 Not checked
 -----------

@@ -51,6 +51,8 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 34     trial    global route           +0.09     0         +14.96    0         n/a     13,620      ``32_hold_recovery_trials.rst``
 35     trial    global route           +0.16     0         +15.02    0         n/a     13,600      ``32_hold_recovery_trials.rst``
 36     91b0ff4  global route           -0.09     -0.0001   +18.00    0         n/a     13,634      ``32_hold_recovery_trials.rst``
+37     trial    clock tree             +0.02     0         +16.78    n/a       n/a     13,694      ``32_hold_recovery_trials.rst``
+38     a43d8b7  clock tree             +0.56     0         +16.82    n/a       n/a     13,626      ``32_hold_recovery_trials.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
 
 Pictures
