@@ -1,5 +1,5 @@
 32 to 38: hold recovery judged at the tree and global route
-==========================================================
+===========================================================
 
 Release 1.1's base layout holds 12,660 hold buffers, all ``BUFx2``, on
 10,162 endpoints (run 28). Runs 32 to 36 took the three causes that run 28
