@@ -823,12 +823,16 @@ while {[llength $pending_registers] > 0} {
   connect $flop D [resolve $data $x $y]
 
   # Insert it into the ring clock's chain between the closest neighbours
+  # that share a clock leaf
   set chain [scan_chain 7]
   if {[llength $chain] < 2} {
     utl::error FLW 957 "eco: chain 7 has [llength $chain] flops"
   }
   set best_distance inf
   for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+    set first_leaf [[[lindex $chain $index] findITerm CLK] getNet]
+    set second_leaf [[[lindex $chain [expr {$index + 1}]] findITerm CLK] getNet]
+    if {$first_leaf ne $second_leaf} continue
     set distance 0
     foreach neighbour [lrange $chain $index [expr {$index + 1}]] {
       lassign [place_of $neighbour] other_x other_y
@@ -839,6 +843,9 @@ while {[llength $pending_registers] > 0} {
       set before [lindex $chain $index]
       set after [lindex $chain [expr {$index + 1}]]
     }
+  }
+  if {$best_distance == inf} {
+    utl::error FLW 966 "eco: no two neighbours in chain 7 share a clock leaf"
   }
   set chain_net [[$after findITerm SI] getNet]
   connect $flop SI $chain_net
