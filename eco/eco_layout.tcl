@@ -845,7 +845,7 @@ while {[llength $pending_registers] > 0} {
     }
   }
   if {$best_distance == inf} {
-    utl::error FLW 966 "eco: no two neighbours in chain 7 share a clock leaf"
+    utl::error FLW 967 "eco: no two neighbours in chain 7 share a clock leaf"
   }
   set chain_net [[$after findITerm SI] getNet]
   connect $flop SI $chain_net
