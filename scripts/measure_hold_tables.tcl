@@ -12,17 +12,23 @@ proc fail {message} {
   exit 1
 }
 
-# Take the repair's hold margin from the flow settings
-set margin ""
+# Take each repair step's hold margin and the delay cells from the flow settings
+set settings [dict create]
 set in [open flow/config.mk]
 while {[gets $in line] >= 0} {
-  regexp {^export HOLD_SLACK_MARGIN\s*=\s*(\S+)} $line -> margin
+  if {[regexp {^export (CTS_HOLD_MARGIN|GRT_HOLD_MARGIN|HOLD_CELLS)\s*=\s*(.*\S)} $line -> name value]} {
+    dict set settings $name $value
+  }
 }
 close $in
-if {$margin eq ""} {
-  fail "no HOLD_SLACK_MARGIN in flow/config.mk"
+foreach name {CTS_HOLD_MARGIN GRT_HOLD_MARGIN HOLD_CELLS} {
+  if {![dict exists $settings $name]} {
+    fail "no $name in flow/config.mk"
+  }
 }
-puts "measure hold tables: hold margin $margin ps"
+set stage_margin [dict create 4_1_cts [dict get $settings CTS_HOLD_MARGIN] 5_1_grt [dict get $settings GRT_HOLD_MARGIN]]
+set margin [dict get $settings GRT_HOLD_MARGIN]
+puts "measure hold tables: hold margin [dict get $settings CTS_HOLD_MARGIN] ps after the tree, $margin ps after global route"
 
 # Read one view's endpoint table into a dict of rows keyed by endpoint
 proc read_view {view} {
@@ -283,9 +289,7 @@ proc repair_lines {log} {
   set in [open $log]
   set in_hold 0
   while {[gets $in line] >= 0} {
-    if {[regexp {^repair_timing .*-hold_margin (\S+)} $line -> value]} {
-      dict set found margin $value
-    } elseif {[regexp {RSZ-0046\] Found ([0-9]+) endpoints} $line -> value]} {
+    if {[regexp {RSZ-0046\] Found ([0-9]+) endpoints} $line -> value]} {
       dict set found violations $value
       set in_hold 1
     } elseif {$in_hold && [regexp {^\s+0 \|.*\|\s+(-?[0-9.]+) \|\s+(-?[0-9.]+) \|} $line -> wns]} {
@@ -300,7 +304,7 @@ proc repair_lines {log} {
     }
   }
   close $in
-  foreach key {margin violations first last inserted} {
+  foreach key {violations first last inserted} {
     if {![dict exists $found $key]} {
       fail "no $key of the hold repair in $log"
     }
@@ -317,6 +321,7 @@ puts [format "  %-8s %6s %9s %8s %8s %8s %9s | %8s %8s %9s %9s %9s" "" "" margin
 foreach {stage view} $stage_views {
   if {![info exists rows($view)]} continue
   set found [repair_lines $logs/$stage.log]
+  dict set found margin [dict get $stage_margin $stage]
   set buffers [read_buffers $view]
   set only [dict create]
   if {$view eq "flow_grt"} {
@@ -535,5 +540,6 @@ foreach master {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
       lappend matched $cell
     }
   }
-  puts [format "  %-22s %s" $master [expr {[llength $matched] ? "excluded by $matched" : "allowed"}]]
+  set hold_call [expr {$master in [dict get $settings HOLD_CELLS] ? ", admitted to the hold repair call" : ""}]
+  puts [format "  %-22s %s%s" $master [expr {[llength $matched] ? "excluded by $matched" : "allowed"}] $hold_call]
 }
