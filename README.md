@@ -11,12 +11,11 @@ weights. The block is about 50,000 cells and 11 SRAM macros in ASAP7 at
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed layout of run 13, west end on the left, drawn
-without the M8 and M9 power straps that cover the whole strip. It shows the
-pyramid buffers and the two upright grid-buffer columns, the feature banks,
-the weight banks around the array, and the upright heatmap buffer at the
-south edge. The full-height M7 straps and the M6 straps of the power grid
-run across it. The pixel pins are on the north edge, the candidate pins on
+The picture is the routed base layout of run 39, west end on the left,
+drawn without the M8 and M9 power straps that cover the whole strip. It shows
+the pyramid buffers and the two upright grid-buffer columns, the feature
+banks, the weight banks around the array, and the upright heatmap buffer at
+the south edge. The pixel pins are on the north edge, the candidate pins on
 the south edge and the ring pins on the east edge.
 
 ## Status
@@ -25,41 +24,48 @@ The block comes in two revisions. The **base** revision truncates at
 requantization, and the **ECO** revision adds rounding to nearest behind bit
 31 of `FRAME_SHAPE` and is made on the base's routed layout.
 
-**Release 1.1 is commit c099db8, and both revisions are signed off in it**
-(runs 25 to 27, with the layouts of release 1.0's runs 20 and 21). Main holds
-work since release 1.1, from commit e3254a4 on, that is not yet released.
-From commit 7220fdf on it changes the flow for release 1.2 (scan order, hold
-repair, SRAM clock lead), and no layout of it has been signed off yet.
-`signoff/pending` is empty on main (run 29), and the hand-off views are
-release 1.0's. The release notes in `doc/` give each release and its changes.
+- **Release 1.1 is commit c099db8**, with both revisions signed off (runs 25
+  to 27). It is the last release.
+- **Release 1.2 is not made yet.** Main's flow cuts the base layout's hold
+  buffers at their causes. Its base revision (commit a43d8b7) gave SIGNOFF
+  PASS with every own check (run 39). The ECO revision on that base had not
+  finished its stage when this status was written. No clean checkout of one
+  commit has been built end to end, and `make release` has not run on it.
+- `signoff/pending` is empty. The hand-off views are release 1.0's.
 
-| Target (the specification's) | Base revision: measured | ECO revision: measured | State |
+The base column gives run 39, the ECO column release 1.1's ECO layout.
+
+| Target | Base revision: measured | ECO revision: measured (release 1.1) | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps, sign-off on the extracted layout (runs 25 and 27, run 20 the same) | setup WNS +12.0 ps (runs 26 and 27, run 21 the same) | met |
-| Hold at SS and FF, 8 ps uncertainty | hold WNS +17.6 ps (runs 25 and 27) | hold WNS +14.7 ps (runs 26 and 27) | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (runs 25 and 27) | the same (runs 26 and 27) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (runs 25 and 27) | the same (runs 26 and 27) | met |
-| Slew at most 320 ps | electrical passes (runs 25 and 27) | electrical passes (runs 26 and 27), worst 302.6 ps at SS (run 21, the same layout) | met |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 12.1 ps and insertion 312 ps on average (286 to 351) at SS from `scripts/clock_report.tcl` (run 20), and the clock report passes in runs 25 to 27 | tree unchanged (frozen check, runs 26 and 27), clk skew 11.6 ps and insertion 315 ps on average (292 to 354) at SS (run 21) | skew met, insertion 4 to 5 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (runs 25 and 27) | 88.75 % with rounding on and off (runs 26 and 27) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized, 62,791 placed at the end (runs 20 and 25) | 46,620 synthesized, 63,020 placed (runs 21 and 26, the same layout) | met |
-| ECO: at most 300 cells added or moved, with clock tree, macros, pins and outline kept | n/a | 234 added, 0 moved (5 removed, 0 resized), frozen check passes with the ten named exceptions (runs 26 and 27) | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps at sign-off (run 39) | setup WNS +12.0 ps (runs 26 and 27) | met |
+| Hold at SS and FF, 8 ps uncertainty, and at least +5 ps (release 1.2) | hold WNS +9.6 ps at FF, +28.6 ps at SS, both modes (run 39) | +14.7 ps (runs 26 and 27) | met |
+| Setup WNS at SS at least +10 ps (release 1.2) | +15.4 ps (run 39) | n/a | met |
+| Hold buffers at most 4,000, the routed stage's included (release 1.2) | 1,150, all but four `HB4xp67` (run 39), against 12,660 in release 1.1 | n/a | met |
+| Cells without fillers, taps and decaps at most 55,000 (release 1.2) | 51,255 (run 39), against 62,791 | 63,020 | met |
+| Standard-cell power on the workload not above release 1.1's 11.3 mW | 11.12 mW at SS (run 39, `make measure`) | n/a | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 39) | the same (runs 26 and 27) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 39) | the same (runs 26 and 27) | met |
+| Slew at most 320 ps | electrical passes (run 39) | electrical passes (runs 26 and 27) | met |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 27.0 ps, insertion 341 ps on average (282 to 377) at SS, `scripts/clock_report.tcl` (run 39) | skew 11.6 ps, insertion 315 ps (run 21) | skew met, insertion 14 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 39) | 88.75 % with rounding on and off (runs 26 and 27) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized (run 39) | 46,620 synthesized (run 26) | met |
+| ECO: at most 300 cells added or moved, with clock tree, macros, pins and outline kept | n/a | 234 added, 0 moved, frozen check passes with the ten named exceptions (runs 26 and 27) | met |
 | ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (runs 26 and 27) | met |
-| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um, 51.7 % at the floorplan (runs 20 and 25) | same outline (run 26) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (runs 25 and 27) | pins frozen (run 26) | met |
-| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (runs 20 and 25) | 0 router markers after 7 passes (runs 21 and 26) | met |
-| Static IR drop within 2 % per rail | 0.69 % (VDD) and 0.76 % (VSS) at 37.8 mW, fed at both ends of every M9 strap (run 20), and 1.20 % and 1.34 % with the placeholder views' own macro power counted as well (run 13). Sign-off's ir passes (runs 25 and 27) | 0.70 % and 0.76 % at 38.2 mW (run 21), ir passes (runs 26 and 27) | met |
-| SLVT at most 28 % of cells | 2.0 % of 62,791 cells (runs 25 and 27) | 2.0 % of 63,020 cells (runs 26 and 27) | met |
-| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains that shift on the final netlist, 66 clock gates (runs 25 and 27) | 9,012 scan flops, all 8 chains shift on the ECO netlist, chain 7 through the new flop (runs 26 and 27) | met |
-| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | bench at these lengths, `make reset-length` passes every run at them and shows the fault at 40 ns (run 23, again in runs 25 to 27), and on main it passes with no open run (run 29) | bench at these lengths (runs 23, 26 and 27) | met, RR-3 and RR-4 were open in release 1.1 and are closed on main (run 29) |
-| Bench, coverage, mutants | bench 16 of 16, 100 % of lines and branches, mutants pass (runs 25 and 27) | bench 16 of 16 on the patched RTL, 100 %, mutants pass (runs 26 and 27) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows, LVS clean (runs 25 and 27) | the same (runs 26 and 27) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um (run 39) | same outline (run 26) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 39) | pins frozen (run 26) | met |
+| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 5 passes (run 39) | 0 markers after 7 passes (run 26) | met |
+| Static IR drop within 2 % per rail | 0.70 % (VDD) and 0.72 % (VSS) at 37.7 mW, fed at both ends of every M9 strap (run 39) | 0.70 % and 0.76 % (run 21) | met |
+| SLVT at most 28 % of cells | 1.5 % of 51,255 cells (run 39) | 2.0 % of 63,020 cells (runs 26 and 27) | met |
+| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains stitched by clock-gate group, 73 hops between groups, every chain shifts on the final netlist, 66 clock gates (run 39) | all 8 chains shift on the ECO netlist, chain 7 through the new flop (runs 26 and 27) | met |
+| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | `make reset-length` passes with no open run (runs 29 and 39) | bench at these lengths (runs 26 and 27) | met |
+| Bench, coverage, mutants | bench 16 of 16, 100 % of lines and branches, mutants pass (run 39) | the same on the patched RTL (runs 26 and 27) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows, LVS clean (run 39) | the same (runs 26 and 27) | met |
 
 Every run is listed with its commit in the run table in `runs/`, and
-sign-off's main figures are in `runs/signoff.csv`. Its `guillemot_rpe` rows
-come from run 13 and were written again unchanged by runs 20, 25 and 26, and
-its `guillemot_rpe_eco` rows come from run 21 and were written again unchanged
-by run 26. Figures that touch the SRAM macros are estimates, because their
+sign-off's main figures of release 1.1 are in `runs/signoff.csv` (rows
+`guillemot_rpe` from run 13, `guillemot_rpe_eco` from run 21, both written
+again unchanged by run 26). Run 39 recorded its figures in its own clone
+only, because release 1.2's figures are to be recorded by its release run. Figures that touch the SRAM macros are estimates, because their
 views are typical-only placeholders. Sign-off counts each macro at the
 specification's power through run-time copies of those views without their
 power tables (`flow/macro_views.tcl`).
