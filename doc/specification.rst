@@ -540,9 +540,12 @@ balanced H-tree along the core's length, four levels of BUFx12 (LVT) over
 about 200 clusters of registers, with two more levels below each clock gate.
 The clock wires are estimated on M5 for the tree build. The targets are 30 ps
 of skew at the port registers and about 300 ps of insertion at the slow
-corner. Run 11 gave 334 ps on average, and run 13 gave 312 ps (286 to 351
-ps over the registers) and
-12 ps of skew at the port registers. The insertion sets no budget of the SoC,
+corner. Run 13 gave 312 ps (286 to 351 ps over the registers) and 12 ps of
+skew at the port registers. With the chains stitched by clock-gate group, ten
+of the sixteen array position gates span 108 to 114 um instead of 97 um and
+get one more buffer level below them, so the tree builder balances the
+register tree with a third delay buffer at its root. Run 39 gave 341 ps
+(282 to 377 ps) and 27.0 ps of skew. The insertion sets no budget of the SoC,
 because the port delays count from the mean arrival at the port registers.
 
 The SRAM clock pins are taken off the macro tree, which would clock them well
