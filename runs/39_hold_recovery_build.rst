@@ -200,9 +200,56 @@ The east-end macros hold with no delay cell in front of them. The west end
 carries the SRAM hold buffers, most of all ``u_lb_half``, whose nearest
 early leaf lies beyond 80 um.
 
+ECO revision
+------------
+
+The ECO stage ran on the new base from 13:49 to 14:59 (synthesis of the
+patched RTL, patch and repair to global route in 7 minutes, then the full
+detailed route in 59 minutes with 16,426, 1,703, 998, 24, 1, 1 and 0
+markers, then the hold check, the frozen check and the final report). The
+patch reused 13 layout nets and placed the new flop on the ring clock leaf
+of its chain neighbours::
+
+   eco: u_registers.cfg_round joins chain 7 between u_registers.cfg_shift\[2\]$_SDFFE_PN0P_ and u_registers.cfg_relu\[4\]$_SDFFE_PN0P_, on clock net clknet_leaf_71_ring_clk
+
+The hold check after the route found nothing to repair and added no cell.
+The endpoints that lost most against the base lost up to 12.9 ps at SS and
+8.2 ps at FF, all far above zero::
+
+   eco hold:   worst at fast +8.01 ps at u_pyramid.u_lb_quarter.u_macro/wdata_in[5]
+   eco hold: PASS, every hold endpoint is at least +0 ps (worst +29.95 ps at SS, +8.01 ps at FF), 6_1_fill.odb unchanged
+   eco frozen: PASS, [frozen] except names exactly the 10 cells that the ECO changes
+
+Its sign-off, recorded, and its own checks::
+
+   SIGNOFF PASS guillemot_rpe_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   scan shift: chain 7: length 854, pattern of 384 bits seen after 854 cycles: PASS
+   clock report: PASS
+   signoff: both revisions pass
+
+=======================================  ============  ==========
+Figure, ECO revision                     Release 1.1   Run 39
+                                         (run 21)
+=======================================  ============  ==========
+Cells added or moved (target 300)        234           236
+Cells removed, resized                   5, 0          5, 0
+Hold cells added by the hold check       none          0
+Setup WNS at SS                          +12.0 ps      +15.5 ps
+Hold WNS at FF / SS                      +14.7 ps      +8.0 / +30.0 ps
+Port-register skew, insertion at SS      11.6, 315 ps  27.5, 342 ps
+IR drop, VDD and VSS                     0.70, 0.76 %  0.70, 0.72 %
+=======================================  ============  ==========
+
+The ECO's worst hold endpoint is the base's, 1.6 ps lower after the full
+detailed route, so the +5 ps floor of the base left it 8.0 ps. The picture
+``layout_eco.png`` is this layout with the ECO's cells highlighted.
+
 Not checked
 -----------
 
 The TT corner was not measured. The hold floor stage's repair and route
-did not run, because nothing was under the floor, so that path of the
-stage is still tested only up to its global route (on release 1.1's layout).
+did not run, because nothing was under the floor, and neither did the ECO
+hold check's repair, so both paths are tested only up to their global
+route (on release 1.1's layouts). ``make release`` and ``make views`` were
+not run on these layouts. Release 1.2 waits for a clean checkout of one
+commit built end to end.

@@ -54,6 +54,7 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 37     trial    clock tree             +0.02     0         +16.78    n/a       n/a     13,694      ``32_hold_recovery_trials.rst``
 38     a43d8b7  clock tree             +0.56     0         +16.82    n/a       n/a     13,626      ``32_hold_recovery_trials.rst``
 39     a43d8b7  GDS and sign-off       +15.4     0         +9.6      0         0       13,637      ``39_hold_recovery_build.rst``
+39     ec3e624  ECO GDS and sign-off   +15.5     0         +8.0      n/a       0       13,660      ``39_hold_recovery_build.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
 
 Pictures
@@ -66,6 +67,6 @@ File                        Drawn from
                             (``scripts/layout_image.tcl``, ``LAYOUT_CELLS_ONLY=1``)
 ``layout_routed.png``       run 39's final layout without the M8 and M9 straps
                             (``scripts/layout_image.tcl``)
-``layout_eco.png``          run 21's final layout, the ECO's cells highlighted
+``layout_eco.png``          run 39's ECO layout, the ECO's cells highlighted
 ``layout_trial_final.png``  the trial layout of run 08
 ==========================  ==========================================================================

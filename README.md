@@ -27,39 +27,40 @@ requantization, and the **ECO** revision adds rounding to nearest behind bit
 - **Release 1.1 is commit c099db8**, with both revisions signed off (runs 25
   to 27). It is the last release.
 - **Release 1.2 is not made yet.** Main's flow cuts the base layout's hold
-  buffers at their causes. Its base revision (commit a43d8b7) gave SIGNOFF
-  PASS with every own check (run 39). The ECO revision on that base had not
-  finished its stage when this status was written. No clean checkout of one
-  commit has been built end to end, and `make release` has not run on it.
+  buffers at their causes. In run 39, `make signoff` built the base from
+  commit a43d8b7 and the ECO stage from ec3e624, and both revisions gave
+  SIGNOFF PASS with every own check. Every release 1.2 target is met. Still
+  open: a clean checkout of one commit built end to end with its figures
+  recorded, `make release`, and the hand-off views of both revisions.
 - `signoff/pending` is empty. The hand-off views are release 1.0's.
 
-The base column gives run 39, the ECO column release 1.1's ECO layout.
+Both columns give run 39.
 
-| Target | Base revision: measured | ECO revision: measured (release 1.1) | State |
+| Target | Base revision: measured | ECO revision: measured | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps at sign-off (run 39) | setup WNS +12.0 ps (runs 26 and 27) | met |
-| Hold at SS and FF, 8 ps uncertainty, and at least +5 ps (release 1.2) | hold WNS +9.6 ps at FF, +28.6 ps at SS, both modes (run 39) | +14.7 ps (runs 26 and 27) | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +15.4 ps at sign-off (run 39) | setup WNS +15.5 ps (run 39) | met |
+| Hold at SS and FF, 8 ps uncertainty, and at least +5 ps (release 1.2) | hold WNS +9.6 ps at FF, +28.6 ps at SS, both modes (run 39) | +8.0 ps at FF, +30.0 ps at SS (run 39) | met |
 | Setup WNS at SS at least +10 ps (release 1.2) | +15.4 ps (run 39) | n/a | met |
 | Hold buffers at most 4,000, the routed stage's included (release 1.2) | 1,150, all but four `HB4xp67` (run 39), against 12,660 in release 1.1 | n/a | met |
-| Cells without fillers, taps and decaps at most 55,000 (release 1.2) | 51,255 (run 39), against 62,791 | 63,020 | met |
+| Cells without fillers, taps and decaps at most 55,000 (release 1.2) | 51,255 (run 39), against 62,791 | 51,486 (run 39) | met |
 | Standard-cell power on the workload not above release 1.1's 11.3 mW | 11.12 mW at SS (run 39, `make measure`) | n/a | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 39) | the same (runs 26 and 27) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 39) | the same (runs 26 and 27) | met |
-| Slew at most 320 ps | electrical passes (run 39) | electrical passes (runs 26 and 27) | met |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 27.0 ps, insertion 341 ps on average (282 to 377) at SS, `scripts/clock_report.tcl` (run 39) | skew 11.6 ps, insertion 315 ps (run 21) | skew met, insertion 14 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 39) | 88.75 % with rounding on and off (runs 26 and 27) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized (run 39) | 46,620 synthesized (run 26) | met |
-| ECO: at most 300 cells added or moved, with clock tree, macros, pins and outline kept | n/a | 234 added, 0 moved, frozen check passes with the ten named exceptions (runs 26 and 27) | met |
-| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (runs 26 and 27) | met |
-| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um (run 39) | same outline (run 26) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 39) | pins frozen (run 26) | met |
-| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 5 passes (run 39) | 0 markers after 7 passes (run 26) | met |
-| Static IR drop within 2 % per rail | 0.70 % (VDD) and 0.72 % (VSS) at 37.7 mW, fed at both ends of every M9 strap (run 39) | 0.70 % and 0.76 % (run 21) | met |
-| SLVT at most 28 % of cells | 1.5 % of 51,255 cells (run 39) | 2.0 % of 63,020 cells (runs 26 and 27) | met |
-| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains stitched by clock-gate group, 73 hops between groups, every chain shifts on the final netlist, 66 clock gates (run 39) | all 8 chains shift on the ECO netlist, chain 7 through the new flop (runs 26 and 27) | met |
-| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | `make reset-length` passes with no open run (runs 29 and 39) | bench at these lengths (runs 26 and 27) | met |
-| Bench, coverage, mutants | bench 16 of 16, 100 % of lines and branches, mutants pass (run 39) | the same on the patched RTL (runs 26 and 27) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows, LVS clean (run 39) | the same (runs 26 and 27) | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 39) | the same (run 39) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 39) | the same (run 39) | met |
+| Slew at most 320 ps | electrical passes (run 39) | electrical passes (run 39) | met |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 27.0 ps, insertion 341 ps on average (282 to 377) at SS, `scripts/clock_report.tcl` (run 39) | tree unchanged (frozen check), skew 27.5 ps, insertion 342 ps (run 39) | skew met, insertion 14 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames, sign-off goal (run 39) | 88.75 % with rounding on and off (run 39) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,432 synthesized (run 39) | 46,620 synthesized (run 39) | met |
+| ECO: at most 300 cells added or moved, with clock tree, macros, pins and outline kept | n/a | 236 added, 0 moved (5 removed, 0 resized), no hold cell needed, frozen check passes with the ten named exceptions (run 39) | met |
+| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 39) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um (run 39) | same outline (run 39) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 39) | pins frozen (run 39) | met |
+| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 5 passes (run 39) | 0 markers after 7 passes (run 39) | met |
+| Static IR drop within 2 % per rail | 0.70 % (VDD) and 0.72 % (VSS) at 37.7 mW, fed at both ends of every M9 strap (run 39) | 0.70 % and 0.72 % (run 39) | met |
+| SLVT at most 28 % of cells | 1.5 % of 51,255 cells (run 39) | 1.5 % of 51,486 cells (run 39) | met |
+| Full scan, 8 chains, clock gating | 9,011 scan flops in 8 chains stitched by clock-gate group, 73 hops between groups, every chain shifts on the final netlist, 66 clock gates (run 39) | all 8 chains shift on the ECO netlist, chain 7 through the new flop between two flops of its leaf (run 39) | met |
+| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers | `make reset-length` passes with no open run (runs 29 and 39) | bench at these lengths (run 39) | met |
+| Bench, coverage, mutants | bench 16 of 16, 100 % of lines and branches, mutants pass (run 39) | the same on the patched RTL (run 39) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows, LVS clean (run 39) | the same (run 39) | met |
 
 Every run is listed with its commit in the run table in `runs/`, and
 sign-off's main figures of release 1.1 are in `runs/signoff.csv` (rows
