@@ -382,8 +382,9 @@ base layout that ``make`` builds with the revision.
        nothing.
      - The stage passed release 1.1's routed base on its extraction (every
        endpoint within 0.01 ps of sign-off's record) and failed on a missing
-       database and on constraints that leave registers unclocked. Run 39's
-       record gives what it found on the new base.
+       database and on constraints that leave registers unclocked. On run
+       39's routed base it found no endpoint under the floor (worst +9.65 ps
+       at FF) and added no cell.
    * - HR-2
      - high
      - The ECO routes every net again, which moved a base endpoint by 3.1 ps
@@ -398,8 +399,10 @@ base layout that ``make`` builds with the revision.
      - On release 1.1's ECO layout the check read +14.69 ps and passed, and
        with a raised test floor it added delay cells up to the 300-cell
        limit and failed beyond it. The frozen check passed on that layout and
-       failed on an extra and on a missing name. The ECO revision on the new
-       base is made by ``make signoff``.
+       failed on an extra and on a missing name. In run 39 the ECO on the
+       new base read +8.0 ps at FF after its route, 1.6 ps under the base at
+       the same endpoint, added no hold cell (236 cells in all) and passed
+       sign-off.
    * - HR-3
      - high
      - The 25 ps repair margin rested on a 14 ps gap read on a layout that was
@@ -412,7 +415,8 @@ base layout that ``make`` builds with the revision.
        inputs, 12.5 ps for flop inputs and 17.4 ps for SRAM inputs with the
        +5 ps floor. One margin serves a repair call, so both steps use 18 ps.
      - Runs 33 to 36 at global route (hold buffers by class, flow's hold
-       view), and run 39 against its extraction.
+       view), and run 39 against its extraction: worst +9.6 ps at FF, and a
+       95th percentile of 13.6 ps at the endpoints under 18 ps.
    * - HR-4
      - medium
      - The SRAM clock lead was aimed and measured at SS only, while the
@@ -424,8 +428,9 @@ base layout that ``make`` builds with the revision.
        input setup and hold and the hold buffers in front of it. The
        west-end regfiles take the earliest net in reach, and delay cells meet
        the rest of their hold.
-     - Run 32 (release layout), runs 35 to 38 (leads of 36 to 58 ps at the
-       east end at the tree), the clock report on run 39.
+     - Run 32 (release layout), runs 35 to 38 at the tree, and the clock
+       report on run 39: leads of 43.8 to 59.3 ps at FF at the east end
+       (``u_fmap1`` 27.5 ps), with no delay cell in front of those macros.
    * - HR-5
      - medium
      - One don't-use list per stage cannot keep the ``HB`` delay cells to
@@ -435,6 +440,7 @@ base layout that ``make`` builds with the revision.
        (``flow/repair_hold.tcl``), which alone admits ``HB1xp67`` to
        ``HB4xp67``. The hook after global route takes the place of the flow's
        incremental repair.
-     - Runs 33 to 36: every hold buffer is ``HB4xp67``, and ``HB`` cells
+     - Runs 33 to 36 and 39: the hold buffers are ``HB4xp67`` (1,146 of
+       1,150 in run 39, the rest resized by setup repair), and ``HB`` cells
        appear nowhere else. ``make pin-access`` on run 36's tree passed with
        1,010 of them.

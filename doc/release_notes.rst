@@ -16,8 +16,12 @@ Release 1.2 (in progress)
 Main holds work since release 1.1, from commit e3254a4 on, that is not yet
 released. From commit 7220fdf on it also changes the flow, to cut the base
 layout's hold buffers at their causes (scan order, hold repair, SRAM clock
-lead), and no layout of it has been signed off yet. The changes below go out
-with release 1.2.
+lead). Run 39 built both revisions with it and signed them off: 1,150 hold
+buffers against 12,660, 51,255 cells against 62,791, hold +9.6 ps and setup
++15.4 ps at sign-off, 11.12 mW of standard-cell power, and an ECO of 236
+cells. The release run from a clean checkout, ``make release`` and the
+hand-off views are still to come. The changes below go out with release
+1.2.
 Release 1.1 left two rows in ``signoff/pending``, and main closes both, so
 the list is empty (run 29).
 
