@@ -29,7 +29,8 @@ requantization, and the **ECO** revision adds rounding to nearest behind bit
 - **Release 1.2 is not made yet.** Main's flow cuts the base layout's hold
   buffers at their causes. In run 39, `make signoff` built the base from
   commit a43d8b7 and the ECO stage from ec3e624, and both revisions gave
-  SIGNOFF PASS with every own check. Every release 1.2 target is met. Still
+  SIGNOFF PASS with every own check. Every release 1.2 target is met, and
+  the insertion (341 ps at SS against about 300) is reported. Still
   open: a clean checkout of one commit built end to end with its figures
   recorded, `make release`, and the hand-off views of both revisions.
 - `signoff/pending` is empty. The hand-off views are release 1.0's.
@@ -123,10 +124,10 @@ the project's own checks on its final layout: the four-state reset check on
 the revision's RTL, the reset-length check (base revision), the scan shift
 through every chain, the threshold-flavour share, insertion and port-register
 skew at SS, TT and FF, and the floorplan check (utilization, macros, pin
-sides, aspect, routing layers, M7 power share, scan chains). On 12 threads it
-took about 4 h 40 min on the machine of runs 20 and 21, most of it in the two
-detailed routes, and on the faster machine of runs 25 and 26 the base took
-1 h 49 min to GDS and the ECO stage 1 h 16 min.
+sides, aspect, routing layers, M7 power share, scan chains). On 12 threads,
+in run 39, it took 2 h 52 min from the clock tree on (the base's detailed
+route 58 min, the ECO stage 70 min, both sign-offs), and synthesis to
+placement take about 15 min more.
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the figures to
 `runs/signoff.csv`. Once that file is committed, `make release` signs both
