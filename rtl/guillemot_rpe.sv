@@ -58,6 +58,8 @@ module guillemot_rpe (
   logic         run_request;
   logic         run_core;
   logic         frame_start;
+  logic         frame_waiting;
+  logic         list_sending;
   logic         list_done;
   logic         core_busy;
   logic         core_stopped;
@@ -306,6 +308,7 @@ module guillemot_rpe (
     .pix_tuser(pix_tuser),
     .pix_tready(pix_tready),
     .frame_start(frame_start),
+    .frame_waiting(frame_waiting),
     .stream_error_toggle(stream_error_toggle),
     .grid_wr_en(grid_wr_en),
     .grid_wr_buffer(grid_wr_buffer),
@@ -324,6 +327,8 @@ module guillemot_rpe (
     .abort(abort),
     .run_core(run_core),
     .frame_start(frame_start),
+    .frame_waiting(frame_waiting),
+    .list_sending(list_sending),
     .list_done(list_done),
     .core_busy(core_busy),
     .core_stopped(core_stopped),
@@ -494,6 +499,7 @@ module guillemot_rpe (
     .cand_last(cand_last),
     .cand_ready(cand_ready),
     .list_done(list_done),
+    .list_sending(list_sending),
     .frame_count_gray(frame_count_gray)
   );
 

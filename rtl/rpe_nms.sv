@@ -24,6 +24,7 @@ module rpe_nms (
   input  logic        cand_ready,
 
   output logic        list_done,
+  output logic        list_sending,
   output logic [15:0] frame_count_gray
 );
 
@@ -582,5 +583,6 @@ module rpe_nms (
 
   assign nms_row0_ready = !pending;
   assign nms_row_ready = !pending & !sending;
+  assign list_sending = sending;
 
 endmodule

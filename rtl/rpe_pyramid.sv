@@ -15,6 +15,7 @@ module rpe_pyramid (
   output logic        pix_tready,
 
   output logic        frame_start,
+  output logic        frame_waiting,
   output logic        stream_error_toggle,
 
   output logic        grid_wr_en,
@@ -44,10 +45,12 @@ module rpe_pyramid (
   logic [31:0] main_data;
   logic        main_last;
   logic        main_user;
+  logic        main_run;
   logic        skid_valid;
   logic [31:0] skid_data;
   logic        skid_last;
   logic        skid_user;
+  logic        skid_run;
   logic        accept;
   logic        pop;
   logic        main_free;
@@ -74,22 +77,27 @@ module rpe_pyramid (
     end
   end
 
+  // Keep run as it was when each beat was taken. A pix_tuser beat taken with
+  // run set has started its frame, even while it waits here for a credit.
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (skid_valid) begin
         main_data <= skid_data;
         main_last <= skid_last;
         main_user <= skid_user;
+        main_run <= skid_run;
       end else begin
         main_data <= pix_tdata;
         main_last <= pix_tlast;
         main_user <= pix_tuser;
+        main_run <= run_core;
       end
     end
     if (!skid_valid) begin
       skid_data <= pix_tdata;
       skid_last <= pix_tlast;
       skid_user <= pix_tuser;
+      skid_run <= run_core;
     end
   end
 
@@ -105,6 +113,7 @@ module rpe_pyramid (
   logic       col_end;
   logic       row_end;
   logic       stream_event;
+  logic       waiting;
 
   assign at_grid_start = (col == 8'd0) & (row[2:0] == 3'd0);
   assign has_credit = (credits != 3'd0);
@@ -116,13 +125,14 @@ module rpe_pyramid (
     if (in_frame)
       stall = at_grid_start & !has_credit;
     else
-      stall = main_user & !(run_core & has_credit);
+      stall = main_user & !((run_core | main_run) & has_credit);
   end
 
   assign pop = main_valid & !stall;
   assign start = pop & !in_frame & main_user;
   assign discard = pop & !in_frame & !main_user;
   assign advance = pop & (in_frame | main_user);
+  assign waiting = main_valid & !in_frame & main_user & main_run & !pop;
   assign in_frame_next = advance ? !(col_end & row_end) : in_frame;
   assign stream_event = discard | (advance & (main_last != col_end)) | (pop & in_frame & main_user);
 
@@ -162,10 +172,13 @@ module rpe_pyramid (
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       frame_start <= 1'b0;
-    else
+      frame_waiting <= 1'b0;
+    end else begin
       frame_start <= start;
+      frame_waiting <= waiting;
+    end
   end
 
   // toggle on stream errors

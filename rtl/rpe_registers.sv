@@ -52,6 +52,7 @@ module rpe_registers (
   logic [2:0]   run_history;
   logic [3:0]   error_bits;
   logic         stream_toggle_seen;
+  logic         stream_clear_pending;
   logic [8:0]   weight_sets;
   logic         table_invalid;
 
@@ -69,7 +70,7 @@ module rpe_registers (
   logic [3:0]   error_set;
   logic [3:0]   error_clear;
   logic [15:0]  frame_count;
-  logic         core_rst_ring_last;
+  logic [1:0]   core_rst_ring_last;
   logic         frame_count_hidden;
   logic [8:0]   weight_sets_next;
   logic [2:0]   head_groups;
@@ -100,9 +101,10 @@ module rpe_registers (
   // Flag words that a core reset removes from the FIFO
   assign weight_lost = core_rst_ring && !weight_empty;
 
-  // Detect a stream error event. A core reset may return the toggle to its
-  // reset value, so a change seen during the core reset is not an event.
-  assign stream_event = (stream_error_toggle_ring != stream_toggle_seen) && !core_rst_ring;
+  // Detect a stream error event. The core clears the toggle on a ring reset,
+  // and that clear can arrive after the ring reset has ended, so no change is
+  // an event until the toggle has been seen clear.
+  assign stream_event = (stream_error_toggle_ring != stream_toggle_seen) && !core_rst_ring && !stream_clear_pending;
 
   assign error_set = {stream_event, ring_error, weight_drop || weight_lost, config_refused};
   assign error_clear = (reg_write && reg_addr == ADDR_ERROR) ? reg_write_data[3:0] : 4'd0;
@@ -124,6 +126,15 @@ module rpe_registers (
   // Follow the toggle in reset too, so that a reset never makes an event
   always_ff @(posedge ring_clk) begin
     stream_toggle_seen <= stream_error_toggle_ring;
+  end
+
+  // Wait for the ring reset's clear of the toggle
+  // The core holds the toggle clear for at least 64 clk cycles after abort.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      stream_clear_pending <= 1'b1;
+    else if (!stream_error_toggle_ring)
+      stream_clear_pending <= 1'b0;
   end
 
   // Load guarded configuration
@@ -182,15 +193,16 @@ module rpe_registers (
     end
   end
 
-  // Read the frame count as zero during a core reset and for one ring cycle
+  // Read the frame count as zero during a core reset and for two ring cycles
   // after it. The core clears the count in the first cycle after its reset,
-  // which changes many bits of the Gray bus at once, so the synchronizer
-  // output can be torn or stale until then.
+  // which changes many bits of the Gray bus at once, and with clk at half the
+  // ring_clk frequency the clear can reach the synchronizers one ring edge
+  // after core_rst_ring falls, so their output can be torn or stale until then.
   always_ff @(posedge ring_clk) begin
-    core_rst_ring_last <= core_rst_ring;
+    core_rst_ring_last <= {core_rst_ring_last[0], core_rst_ring};
   end
 
-  assign frame_count_hidden = core_rst_ring || core_rst_ring_last;
+  assign frame_count_hidden = core_rst_ring || (core_rst_ring_last != 2'b00);
 
   // Convert the frame count from Gray code
   always_comb begin

@@ -8,6 +8,8 @@ module rpe_sequencer (
   // core control
   input  logic        run_core,
   input  logic        frame_start,
+  input  logic        frame_waiting,
+  input  logic        list_sending,
   input  logic        list_done,
   output logic        core_busy,
   output logic        core_stopped,
@@ -72,24 +74,29 @@ module rpe_sequencer (
   assign rst = core_rst | abort;
 
   // count frames in flight
+  // An abort drops every frame but a list that is still being sent, which
+  // completes through its last beat, so the count keeps that one.
   logic [2:0] frames;
   logic [2:0] frames_started;
   logic [2:0] frames_next;
+  logic       frames_idle;
 
   assign frames_started = frames + {2'd0, frame_start};
-  assign frames_next = frames_started - {2'd0, list_done && (frames_started != 3'd0)};
+  assign frames_next = abort ? {2'd0, list_sending}
+                             : frames_started - {2'd0, list_done && (frames_started != 3'd0)};
+  assign frames_idle = (frames_next == 3'd0) && !frame_waiting;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (core_rst) begin
       frames <= 3'd0;
       core_busy <= 1'b0;
       core_stopped <= 1'b1;
       weight_load_enable <= 1'b0;
     end else begin
       frames <= frames_next;
-      core_busy <= frames_next != 3'd0;
-      core_stopped <= !run_core && (frames_next == 3'd0);
-      weight_load_enable <= frames_next == 3'd0;
+      core_busy <= !frames_idle;
+      core_stopped <= !run_core && frames_idle;
+      weight_load_enable <= frames_idle;
     end
   end
 
