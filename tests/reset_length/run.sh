@@ -24,7 +24,7 @@ rm -rf "$out"
 mkdir -p "$out/logs" "$out/hidden_count"
 rtl=$(ls rtl/*.sv | grep -v '/rpe_sync\.sv$')
 hidden_rtl=$(echo "$rtl" | grep -v '/rpe_registers\.sv$')
-sed 's/^  assign frame_count_hidden = core_rst_ring || core_rst_ring_last;$/  assign frame_count_hidden = core_rst_ring;/' \
+sed 's/^  assign frame_count_hidden = core_rst_ring || (core_rst_ring_last != 2'"'"'b00);$/  assign frame_count_hidden = core_rst_ring;/' \
   rtl/rpe_registers.sv > "$out/hidden_count/rpe_registers.sv"
 if cmp -s rtl/rpe_registers.sv "$out/hidden_count/rpe_registers.sv"; then
   echo "reset-length: FAIL, the hidden-count copy of rpe_registers is unchanged"
