@@ -215,7 +215,10 @@ Configuration writes
 
 A guarded register accepts a write only if ``CTRL.run`` has read 0 for at least
 the four preceding ``ring_clk`` cycles and ``STATUS.stopped`` is 1. Otherwise
-the write is dropped and sets ``ERROR.config``. The ring reset holds
+the write is dropped and sets ``ERROR.config``. A guarded write whose data word
+is sampled on the fourth ``ring_clk`` edge after the one that samples the data
+word clearing ``CTRL.run``, or later, meets the first condition. One sampled on
+the third edge or earlier does not. The ring reset holds
 ``CTRL.run`` at 0, so it counts as four such cycles: after a ring reset a
 guarded write waits only for ``STATUS.stopped``. Because the core acknowledges a
 clear ``run`` through a synchronizer before ``stopped`` can read 1, a write that
