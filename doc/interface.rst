@@ -68,10 +68,14 @@ Run and stop
 
 Setting ``CTRL.run`` lets the engine start a frame at the next beat with
 ``pix_tuser``, provided the layer table is valid and every weight word sent so
-far has been written into the weight store. Clearing ``CTRL.run`` lets a frame
-already started finish, through its candidate list, and then the engine stops.
-``STATUS.stopped`` reads 1 once the core has seen ``CTRL.run`` clear and has no
-frame in progress.
+far has been written into the weight store. The core sees the three together,
+through a synchronizer, as its run condition. Clearing ``CTRL.run`` lets a
+frame already started finish, through its candidate list, and then the engine
+stops, which ``STATUS.stopped`` shows.
+
+A ``pix_tuser`` beat taken while the core sees the run condition false waits
+inside the block. Its frame starts, and counts as in progress, only when the
+condition is true again, in the configuration of that moment.
 
 Candidate stream
 ----------------
@@ -192,8 +196,8 @@ the count then reads 0 until the next frame completes.
 
 ``STATUS`` fields:
 
-* ``stopped``: the core has seen ``run`` clear and has no frame in progress,
-  or is in reset.
+* ``stopped``: the core has seen ``run`` clear, the table invalid or a weight
+  word pending, and has no frame in progress, or is in reset.
 * ``busy``: a frame is in progress in the core, from its first beat until its
   ``cand_last`` beat transfers.
 * ``core_reset``: the ring side sees the core reset.
