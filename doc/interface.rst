@@ -246,11 +246,13 @@ reads 1 and no frame starts, whatever ``CTRL.run`` holds.
 Weight loading
 ~~~~~~~~~~~~~~
 
-The weight store holds 256 words of 128 bits, two words per set. A weight load
-packet carries one word and its address. Set S of the table is at words 2S and
-2S+1. The sets follow each other from word 0, layer by layer. Within a layer,
-output group is the outer loop, then input group (layers after the first) or
-tap (layer 0, taps in raster order from the top left).
+The weight store holds 256 words of 128 bits, two words per set. It keeps its
+words through every reset and holds no defined value after power-up. A weight
+load packet carries one word and its address. Set S of the table is at words
+2S and 2S+1. The sets follow each other from word 0, layer by layer. Within a
+layer, output group is the outer loop, then input group (layers after the
+first) or tap (layer 0). For the output cell (x, y), layer 0's tap t weights
+the input cell (x - 1 + t mod 3, y - 1 + t div 3).
 
 Byte k of a set, at bits 8k+7 to 8k of the 256 bits formed by word 2S (low
 half) and word 2S+1 (high half), is the weight of input channel 4i + k/8 to
@@ -261,7 +263,8 @@ A weight word is written into the store when the ring side accepts it and the
 core takes it from the crossing FIFO, in order. The ring side accepts a weight
 word only under the same condition as a guarded write, and only while the core
 is out of reset and the FIFO has room. Otherwise it drops the word and sets
-``ERROR.weight``. A frame cannot start while ``STATUS.weights_pending`` is 1.
+``ERROR.weight``. It decides at the edge that samples the packet's last data
+word. A frame cannot start while ``STATUS.weights_pending`` is 1.
 
 If the core reset arrives while the FIFO holds words that the ring side has not
 seen written, those words are lost and ``ERROR.weight`` is set. A word that was
