@@ -146,6 +146,8 @@ Words of a packet may be separated by idle cycles. Only valid words count.
   the register's value, so the response occupies the request's own slots.
 * A header addressed to this node with any other ``op`` is consumed together
   with every word up to the next header, and sets ``ERROR.ring``.
+* Valid words that follow a complete packet addressed to this node, up to the
+  next header, are consumed and set ``ERROR.ring``.
 * A header that arrives before a packet addressed to this node is complete ends
   that packet. A partial write or weight load is discarded, an unanswered read
   leaves its header forwarded without data, and ``ERROR.ring`` is set. The new
