@@ -214,7 +214,15 @@ never refused.
 * ``config``: a write to a guarded register was refused.
 * ``weight``: a weight word was dropped (see `Weight loading`_).
 * ``ring``: a packet addressed to this node broke the format.
-* ``stream``: the pixel stream broke the frame format.
+* ``stream``: the pixel stream broke the frame format. The bit is set at most
+  64 ``clk`` cycles, 1 ns and four ``ring_clk`` cycles after the ``clk`` edge
+  at which the block takes the bad beat from its input register, 105 ns at the
+  rated clocks, unless a reset comes between. While ``pix_tready`` is low, the
+  input register can hold a beat for many thousands of cycles. The bound is
+  derived from the RTL: the events that cross to ``ring_clk`` are spaced by at
+  least 64 ``clk`` cycles, the crossing takes at most 1 ns, and the
+  synchronizer and the bit's own register take at most four ``ring_clk``
+  cycles.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
