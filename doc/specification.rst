@@ -651,7 +651,8 @@ Candidate outputs      500 ps outside, about 420 ps from the clock pin to the po
 Ring ports             4.5 ns each way at 10 ns
 Crossings              ``set_max_delay`` of 1.0 ns
 SLVT                   at most 28 % of cells
-Throughput             16 of every 18 cycles busy, 88.9 %; the target is 87.5 %
+Throughput             87.5 % of the MACs on the workload table, 88.75 % by the count
+                       below and in run 39
 =====================  ==================================================================
 
 Port delays count from the mean clock arrival at the registers, so hold at the
@@ -661,6 +662,18 @@ Throughput is measured by the testbench over back-to-back frames after the
 first frame's fill, as the MACs that the configured network needs divided by
 4 x ``COLS`` times the cycles measured, and printed as
 ``FIGURE mac_utilization_pct``.
+
+The target is held to the workload table of the test cases, 108 weight sets
+at 1024 x 16. Each set load keeps the array busy for 16 of its 18 cycles, and
+each layer after the first costs eight idle cycles per grid row, while the
+sequencer waits for the previous layer's last bank writes. A grid row of the
+workload takes 864 set loads (108 sets in each of eight segments) and three
+layer changes, 864 x 18 + 3 x 8 = 15,576 cycles for 13,824 busy ones, which is
+88.75 %, the figure that run 39 measured. Smaller tables reach less, because
+the layer changes weigh more. Eight one-group layers at 256 x 32, for example,
+take 46 set loads (23 sets in each of two segments) and seven layer changes
+per grid row, 736 busy cycles in 46 x 18 + 7 x 8 = 884, about 83 %. That
+figure is derived in this way and was not measured.
 
 ECO revision
 ------------
