@@ -73,6 +73,11 @@ through a synchronizer, as its run condition. Clearing ``CTRL.run`` lets a
 frame already started finish, through its candidate list, and then the engine
 stops, which ``STATUS.stopped`` shows.
 
+A frame whose ``pix_tuser`` beat is taken while the core sees the run condition
+true is in progress from that beat, also while the beat waits inside the block
+for a free grid line buffer. Clearing ``CTRL.run`` then lets the frame take its
+remaining beats and send its list.
+
 A ``pix_tuser`` beat taken while the core sees the run condition false waits
 inside the block. Its frame starts, and counts as in progress, only when the
 condition is true again, in the configuration of that moment.
@@ -193,8 +198,8 @@ read as 0 and ignore writes. Reset values: ``CTRL`` 0, ``ERROR`` 0, ``FRAME_SHAP
 count holds its value through the core reset and clears at its end. A read made
 before ``STATUS.core_reset`` reads 1 returns the count from before the reset. A
 read returns 0 in every ring cycle in which ``STATUS.core_reset`` reads 1 and in
-the ring cycle after it, while the cleared count crosses to the ring side, and
-the count then reads 0 until the next frame completes.
+the two ring cycles after it, while the cleared count crosses to the ring side,
+and the count then reads 0 until the next frame completes.
 
 ``STATUS`` fields:
 
@@ -373,12 +378,15 @@ Pin             Minimum   Set by
 ``rst_n``       60 ns     the ring side's clear of the weight FIFO's write
                           pointer, which must reach the core before the core
                           leaves reset
-``ring_rst_n``  40 ns     the same clear, seen through ``abort``
+``ring_rst_n``  40 ns     the core's clear of the weight FIFO's read pointer,
+                          which must reach the ring side before the ring side
+                          leaves reset
 ==============  ========  =====================================================
 
-A shorter ``rst_n`` pulse can leave the core with the old write pointer, so
-that it takes words that the reset should have dropped. The specification
-derives both figures ("Clocks and resets").
+Both hold for every ``clk`` period that the integration notes allow, and the
+slowest ``clk`` needs the most. A shorter ``rst_n`` pulse can leave the core
+with the old write pointer, so that it takes words that the reset should have
+dropped. The specification derives both figures ("Minimum reset length").
 
 =====================  ==========================================================================
 Reset                  Effect
@@ -396,8 +404,9 @@ Reset                  Effect
                        until the first header after the reset. The core discards any frame
                        still being processed, with its pixels, and waits for ``run``. A
                        candidate list already being sent keeps its data and completes through
-                       ``cand_last``. Weight words in the crossing FIFO are lost without a flag,
-                       because ``ERROR`` itself is reset.
+                       ``cand_last``, and ``STATUS.busy`` reads 1 until then. Weight words in
+                       the crossing FIFO are lost without a flag, because ``ERROR`` itself is
+                       reset. No error from before the reset sets an ``ERROR`` bit after it.
 Both                   Everything returns to its reset state.
 =====================  ==========================================================================
 
