@@ -205,7 +205,8 @@ weights, window and bank data) have none. Each domain's reset is also passed,
 synchronized, to the other domain, where it clears that side of the weight
 FIFO. The ring reset seen in the core domain aborts the frame in progress
 (pyramid, sequencer, array control, requantizer, heatmap and the list being
-built), but lets a list that is being sent finish. The ring node and the
+built), but lets a list that is being sent finish, and the sequencer keeps
+that list in its count of frames in progress. The ring node and the
 registers take their reset from ``u_ring_rst_sync`` alone, and the interface
 document gives the ring words that they ignore after ``ring_rst_n`` rises
 ("First words after a ring reset").
@@ -348,10 +349,20 @@ Core control (in ``guillemot_rpe`` and the sequencer):
   while either is high.
 * ``run_core`` is the synchronized ``run_request`` of the registers, which is
   ``CTRL.run`` and a valid table and no pending weight words.
-* ``frame_start`` (pyramid) pulses when the first beat of a frame is accepted.
-* ``core_busy`` is high from ``frame_start`` until the frame's ``cand_last``
-  beat transfers, and ``core_stopped`` is high while ``run_core`` is low and no
-  frame is in progress. Both are registers.
+* Each pixel beat carries the value of ``run_core`` at the cycle in which it
+  was taken. ``frame_start`` (pyramid) pulses when a ``pix_tuser`` beat
+  outside a frame leaves the input register and starts its frame, which needs
+  a grid credit and ``run_core`` either when the beat was taken or now.
+* ``frame_waiting`` (pyramid) is high while a ``pix_tuser`` beat that was
+  taken with ``run_core`` high waits in the input register for a grid credit.
+* The sequencer counts frames in progress, one more at ``frame_start`` and
+  one less at ``list_done``. ``abort`` sets the count to 1 while
+  ``list_sending`` is high and to 0 otherwise, because that list completes
+  through ``cand_last`` after the ring reset.
+* ``core_busy`` is high while the count is not zero or ``frame_waiting`` is
+  high, ``core_stopped`` while ``run_core`` is low and neither holds, and
+  ``weight_load_enable`` while neither holds. ``frame_waiting`` and these
+  three are registers, and only ``core_rst`` resets the three.
 
 Pyramid to window (grid row writes):
 ``grid_wr_en``, ``grid_wr_buffer[1:0]``, ``grid_wr_addr[5:0]``,
@@ -385,7 +396,8 @@ Suppression to sequencer: ``nms_row0_ready`` (the previous frame's last row
 has been evaluated) and ``nms_row_ready`` (that, and no list is being sent).
 
 Suppression to core control: ``list_done`` pulses when a ``cand_last`` beat
-transfers.
+transfers, and ``list_sending`` is high from the start of a list until then.
+``abort`` does not clear it.
 
 Weight FIFO, ring side (from ``rpe_registers``): ``weight_push``,
 ``weight_push_addr[7:0]``, ``weight_push_data[127:0]``, ``weight_full``,
