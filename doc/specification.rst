@@ -214,52 +214,108 @@ document gives the ring words that they ignore after ``ring_rst_n`` rises
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-The weight FIFO sets the minimum length of each reset. A reset clears the
-pointers on its own side at once, and the other side's pointers only after
-its synchronizer has passed the reset over. Each pointer synchronizer leaves
-reset with its own domain and samples the other side's pointer at its next
-edge, so the clear must reach that synchronizer before then, with a margin
-of one ``ring_clk`` period.
+A reset clears state on both sides of several crossings: the weight FIFO
+pointers, the stream error toggle, the frame count, and run and the status
+bits. Each pin must stay low for the longest time that one of them needs, at
+every ``clk`` period that the integration notes allow.
 
-The derivation uses the ``clk`` period Tc (1.0 ns), the ``ring_clk`` period
-Tr (10 ns) and the 1.0 ns maximum delay of every crossing path, Dx. A
-two-flop synchronizer's output follows its input at the second edge after
-the change, or at the third when the first stage resolves late, so after
-more than one and at most three periods of its clock. The reset pin goes low
-at 0 and high at L.
+The derivation uses the ``ring_clk`` period Tr (10 ns), the ``clk`` period Tc,
+from 1.0 ns to 5 ns (``clk`` at least twice as fast as ``ring_clk``), and the
+1.0 ns maximum delay of every crossing path, Dx. A two-flop synchronizer's
+output follows its input at the second edge after the change reaches it, or at
+the third when the first stage resolves late, so after more than one and at
+most three periods of its clock. The reset pin goes low at 0 and high at L. A
+pin's own synchronizer samples the fall and the rise on the same edges, so its
+output stays high for more than L - 2 Tc on ``clk``, and for at least L - Tr
+on ``ring_clk`` when L is a whole number of ``ring_clk`` periods.
 
-=========================================  =====================================
-Event, core reset alone                    Time
-=========================================  =====================================
-``core_rst`` rises (``u_rst_sync``)        R, at most 3 Tc
-``core_rst_ring`` rises                    at most R + 3 Tr
-ring side clears ``write_gray``            C, one ``ring_clk`` edge later, at most 3 Tc + 4 Tr
-``core_rst`` falls                         F, after L + Tc
-``u_write_gray_sync`` first samples        S = F + Tc, after L + 2 Tc
-=========================================  =====================================
+==========================================  =====================================
+Event                                       Time
+==========================================  =====================================
+``core_rst`` rises (``u_rst_sync``)         R, at most 3 Tc
+``core_rst`` falls                          F, after L + Tc and more than
+                                            L - 2 Tc after R
+``core_rst_ring`` rises                     at most R + Dx + 3 Tr
+``core_rst_ring`` falls                     K, after F + Tr
+``ring_rst`` rises (``u_ring_rst_sync``)    P, at most 3 Tr
+``ring_rst`` falls                          Q, after L + Tr and at least
+                                            L - Tr after P
+``abort`` rises                             at most P + Dx + 3 Tc
+``abort`` falls                             A, after Q + Tc
+==========================================  =====================================
 
-The clear arrives at the core's synchronizer by C + Dx, so S - C - Dx > L -
-Tc - 4 Tr - Dx must be at least Tr, which gives L of at least 5 Tr + Tc + Dx
-= 52 ns. A 40 ns reset misses it by up to 2 ns when ``core_rst`` is late to
-rise and early to fall and ``u_core_rst_ring_sync`` resolves late. The other
-direction holds at any length, because the core clears its read pointer at F
-+ Tc and the ring side's read-pointer synchronizer first samples more than 2
-Tr after F, after ``core_rst_ring`` has fallen.
+The crossings need these lengths. The last column gives what the pin's
+minimum below leaves over the larger of the two figures.
 
-For the ring reset alone, ``ring_rst`` rises by 3 Tr, so the ring side clears
-``write_gray`` by 4 Tr. It falls after L + Tr, ``abort`` falls more than Tc
-later, and the core's synchronizer first samples after L + Tr + 2 Tc. L - 3 Tr
-+ 2 Tc - Dx must be at least Tr, which gives 4 Tr - 2 Tc + Dx = 39 ns. The
-core clears its read pointer within 4 Tc of ``ring_rst`` rising, long before
-the ring side samples it again. When both resets are asserted together, every
-sampling edge comes no earlier and every clear no later than for either reset
-alone, so each pin held for its own minimum covers both. Either pulse is also
-long enough for the other domain's synchronizer to see it, which takes more
-than two periods of that clock.
+===================  ==============  ==================  =========  ========  =====
+Crossing             Reset           L at least          Tc 1.0 ns  Tc 5 ns   Spare
+===================  ==============  ==================  =========  ========  =====
+FIFO write pointer   ``rst_n``       5 Tr + Tc + 2 Dx    53 ns      57 ns     3 ns
+frame count          ``rst_n``       2 Tr + Tc + Dx      22 ns      26 ns     34 ns
+stopped, busy        ``rst_n``       2 Tr + 3 Tc + Dx    24 ns      36 ns     24 ns
+FIFO write pointer   ``ring_rst_n``  3 Tr - 2 Tc + Dx    29 ns      21 ns     11 ns
+FIFO read pointer    ``ring_rst_n``  Tr + 4 Tc + 2 Dx    16 ns      32 ns     8 ns
+run                  ``ring_rst_n``  2 Tr + 2 Tc + Dx    23 ns      31 ns     9 ns
+===================  ==============  ==================  =========  ========  =====
+
+A reset clears the FIFO pointers on its own side at once, and the other side's
+pointers only after its synchronizer has passed the reset over. Each pointer
+synchronizer leaves reset with its own domain and samples the other side's
+pointer at its next edge, so the clear must reach that synchronizer before
+then, with a margin of one ``ring_clk`` period. The pointer rows include that
+margin. After a core reset the ring side clears ``write_gray`` one
+``ring_clk`` edge after ``core_rst_ring`` rises, and the clear reaches the
+core by R + 2 Dx + 4 Tr. ``u_write_gray_sync`` first samples at F + Tc, more
+than L - Tc - 2 Dx - 4 Tr later, which gives the first row. The core clears
+its read pointer at F + Tc, and the ring side's read-pointer synchronizer
+first samples one edge after K, after F + 2 Tr, which keeps the margin at any
+length while Tc + Dx is at most Tr. After a ring reset the ring side clears
+``write_gray`` at P + Tr, and the core first samples at A + Tc, after Q + 2
+Tc. The core clears its read pointer one ``clk`` edge after ``abort`` rises,
+by P + Dx + 4 Tc, and the clear reaches the ring side by P + 2 Dx + 4 Tc,
+while the ring side first samples at Q + Tr.
+
+Only the core reset clears the frame count. The core clears it at F + Tc, and
+the ring side reads ``FRAME_COUNT`` as 0 while ``core_rst_ring`` is high and
+for two ``ring_clk`` cycles after K. The hiding must start before the clear
+can reach the synchronizer outputs, more than F + Tc + Tr, which gives the
+frame count row. It must also last until the cleared count has settled there.
+The clear reaches the synchronizers by F + Tc + Dx, which is before K while Tc
++ Dx is at most Tr, so a late synchronizer settles it by the second edge after
+K. At Tc = 5 ns this leaves 4 ns.
+
+``stopped`` and ``busy`` cross through synchronizers that no reset clears. The
+core reset sets ``busy`` to 0 and ``stopped`` to 1 at R + Tc, and the ring
+side's synchronizers must show these values by K. They do so by R + Tc + Dx +
+3 Tr, which gives the ``stopped``, ``busy`` row. Otherwise a read just after
+``STATUS.core_reset`` falls could return the status from before the reset. A
+ring reset leaves a list that is being sent in the core's count, so
+``stopped`` stays 0 and ``busy`` 1 across it. The ring reset clears
+``run_request`` at P + Tr, and the core sees that by P + Tr + Dx + 3 Tc, which
+must come before ``abort`` falls. Otherwise a ``pix_tuser`` beat taken just
+after the reset could start a frame while the ring side still reads
+``stopped`` from before ``CTRL.run`` was set, and the write guard would open
+over that frame. This gives the run row.
+
+The core clears ``stream_error_toggle`` while ``abort`` is high, and the next
+flip waits for the 64-cycle holdoff, so the toggle stays 0 until at least A +
+64 Tc. After a ring reset the ring side takes no change of the toggle as an
+event until it has seen the toggle at 0. The cleared value reaches its
+synchronizer's output by P + 2 Dx + 4 Tc + 3 Tr and stays there past Q + 65 Tc
++ Tr, so the ring side sees it after every ring reset, and the clear never
+sets ``ERROR.stream``, at any length. A core reset leaves the toggle as it is,
+and the ring side ignores toggle changes while ``core_rst_ring`` is high.
+
+When both resets are asserted together, every sampling edge comes no earlier
+and every clear no later than for either reset alone, so each pin held for its
+own minimum covers both. Either pulse is also long enough for the other
+domain's synchronizer to see it, which takes more than two periods of that
+clock.
 
 Rounded up to whole ``ring_clk`` periods, ``rst_n`` must stay low for six
-(60 ns) and ``ring_rst_n`` for four (40 ns). The interface document states
-these as the pins' minimum lengths.
+(60 ns) and ``ring_rst_n`` for four (40 ns). The slowest ``clk`` needs the
+most of both, 57 ns for the write pointer and 32 ns for the read pointer.
+The interface document states these as the pins' minimum lengths.
 
 Clock gating is explicit. Accumulator entries, weight registers, list entries
 and staging registers are gated by ``rpe_clock_gate``, which wraps
