@@ -383,8 +383,10 @@ Pin             Minimum   Set by
                           leaves reset
 ==============  ========  =====================================================
 
-Both hold for every ``clk`` period that the integration notes allow, and the
-slowest ``clk`` needs the most. A shorter ``rst_n`` pulse can leave the core
+Both hold at the rated 10 ns ``ring_clk`` for every ``clk`` period that the
+integration notes allow, and the slowest ``clk`` needs the most. With a slower
+``ring_clk``, hold each pin low for the same number of ``ring_clk`` periods,
+six for ``rst_n`` and four for ``ring_rst_n``. A shorter ``rst_n`` pulse can leave the core
 with the old write pointer, so that it takes words that the reset should have
 dropped. The specification derives both figures ("Minimum reset length").
 
@@ -406,7 +408,9 @@ Reset                  Effect
                        candidate list already being sent keeps its data and completes through
                        ``cand_last``, and ``STATUS.busy`` reads 1 until then. Weight words in
                        the crossing FIFO are lost without a flag, because ``ERROR`` itself is
-                       reset. No error from before the reset sets an ``ERROR`` bit after it.
+                       reset. The reset's own clear of the stream error state never sets
+                       ``ERROR.stream``, but a bad pixel beat that the core takes shortly
+                       before it sees the reset can still set the bit after it.
 Both                   Everything returns to its reset state.
 =====================  ==========================================================================
 

@@ -315,7 +315,9 @@ clock.
 Rounded up to whole ``ring_clk`` periods, ``rst_n`` must stay low for six
 (60 ns) and ``ring_rst_n`` for four (40 ns). The slowest ``clk`` needs the
 most of both, 57 ns for the write pointer and 32 ns for the read pointer.
-The interface document states these as the pins' minimum lengths.
+With a slower ``ring_clk`` every row still holds at six and four of its
+periods, while ``clk`` stays at least twice as fast. The interface document
+states these as the pins' minimum lengths.
 
 Clock gating is explicit. Accumulator entries, weight registers, list entries
 and staging registers are gated by ``rpe_clock_gate``, which wraps
