@@ -706,6 +706,7 @@ module guillemot_rpe_tb;
   int bench_frame_count = 0;
   int cand_ready_pct = 100;
   bit cand_hold = 1'b0;
+  bit cand_hold_after_list = 1'b0;
   bit cand_waiting = 1'b0;
   logic [63:0] cand_last_data = 64'h0;
   logic cand_last_flag = 1'b0;
@@ -760,6 +761,12 @@ module guillemot_rpe_tb;
       bench_frame_count++;
       list_done_cycle[lists_done % 64] = core_cycles + 1;
       lists_done++;
+
+      // Hold the next list back from the cycle after this one ends
+      if (cand_hold_after_list) begin
+        cand_hold = 1'b1;
+        cand_hold_after_list = 1'b0;
+      end
     end
   endfunction
 
@@ -1663,9 +1670,83 @@ module guillemot_rpe_tb;
     cand_ready_pct = 100;
     frame_count_expect();
 
+    run_cleared_at_waiting_frame();
+
     stop_engine();
     reg_expect("STATUS when stopped", ADDR_STATUS, 32'h0000_0001, 32'h0000_0007);
     error_expect(4'h0, 4'hf);
+  endtask
+
+  // Read STATUS until a number of lists have ended, and expect busy without
+  // stopped from every read that returns before the last of them
+  task automatic status_busy_until_lists(input int lists, input string what);
+    logic [31:0] status;
+    int ended;
+    while (lists_done < lists) begin
+      ended = lists_done;
+      reg_read(ADDR_STATUS, status);
+      if (lists_done == ended)
+        check_value(what, status, 32'h0000_0002, 32'h0000_0003);
+    end
+  endtask
+
+  // CTRL.run cleared while the next frame's first beat waits for a grid line
+  // buffer. The small case needs a grid row credit at the start of every
+  // frame, because its 44 sets take longer per grid row than its pixels.
+  task automatic run_cleared_at_waiting_frame();
+    int first_beat;
+    int lists_before;
+    logic [31:0] threshold;
+    logic [127:0] poison;
+
+    note("CTRL.run cleared while the next frame's first beat waits for a grid row credit");
+    threshold = case_register(CASE_SMALL, ADDR_THRESHOLD);
+    poison = ~weight_mem[CASE_SMALL * MAX_WEIGHTS + 3];
+    pix_gap_pct = 0;
+    cand_ready_pct = 100;
+    lists_before = lists_done;
+    first_beat = pix_beats_accepted + case_beats[CASE_SMALL];
+    frame_push(CASE_SMALL, 0, 1'b1, FAULT_NONE, -1);
+    frame_push(CASE_SMALL, 1, 1'b1, FAULT_NONE, -1);
+
+    // Clear run while the beat waits
+    wait_pixels_taken(first_beat + 1, 100000);
+    core_cycles_wait(4);
+    if (pix_tready || pix_beats_accepted > first_beat + 2)
+      fail("the second frame's first beat did not wait for a grid row credit");
+    note("the second frame's first beat waits with pix_tready low");
+    run_set(1'b0);
+    hint_stopped = 0;
+    if (pix_beats_accepted > first_beat + 2)
+      fail("the second frame took its third beat before CTRL.run was cleared");
+    note($sformatf("CTRL.run cleared with %0d beats of the second frame taken", pix_beats_accepted - first_beat));
+
+    // The first frame ends, and the second goes on with run clear
+    status_busy_until_lists(lists_before + 1, "STATUS with CTRL.run clear, before the first frame's cand_last");
+    note("first frame complete, the second must finish with CTRL.run clear");
+    ring_cycles_wait(4);
+    reg_expect("STATUS with CTRL.run clear, a frame taken with run set still waiting or running", ADDR_STATUS,
+               32'h0000_0002, 32'h0000_0003);
+    reg_write(ADDR_THRESHOLD, threshold ^ 32'h0000_0022);
+    weight_push(3, poison, EXP_AUTO, 0);
+    ring_flush();
+    error_expect(4'h3, 4'hf);
+    reg_write(ADDR_ERROR, 32'h3);
+    status_busy_until_lists(lists_before + 2, "STATUS with CTRL.run clear, before the second frame's cand_last");
+    wait_lists(100000);
+    if (pix_beats_accepted != first_beat + case_beats[CASE_SMALL])
+      fail($sformatf("%0d beats of the second frame taken, expected %0d", pix_beats_accepted - first_beat,
+                     case_beats[CASE_SMALL]));
+
+    // Stopped, with the configuration and weights unchanged
+    hint_stopped = 2;
+    wait_stopped();
+    verify_config(CASE_SMALL);
+    error_expect(4'h0, 4'hf);
+    frame_count_expect();
+    run_set(1'b1);
+    run_frames(CASE_SMALL, 2, 1, 100000);
+    frame_count_expect();
   endtask
 
   task automatic test_tiny_empty();
