@@ -2549,6 +2549,68 @@ module guillemot_rpe_tb;
     frame_count_expect();
     stop_engine();
     error_expect(4'h0, 4'hf);
+
+    ring_reset_with_list_waiting();
+  endtask
+
+  // Ring reset while a candidate list waits for cand_ready, then a frame
+  // started after the reset. The block case runs on the registers' reset
+  // values too, apart from its threshold, which block frame 1 does not need.
+  task automatic ring_reset_with_list_waiting();
+    logic [31:0] status;
+    int lists_before;
+    int taken;
+
+    note("ring reset while a candidate list waits for cand_ready");
+    build_block_case();
+    program_case(CASE_BLOCKS, 1'b1);
+    run_set(1'b1);
+    cand_hold = 1'b1;
+    lists_before = lists_done;
+    frame_push(CASE_BLOCKS, 0, 1'b1, FAULT_NONE, -1);
+    while (!cand_valid)
+      @(negedge clk);
+    reset_pulse(RESET_RING);
+    ring_cycles_wait(5);
+    hint_stopped = 0;
+
+    // Busy until cand_last, which cand_ready holds back
+    for (int i = 0; i < 30; i++) begin
+      reg_read(ADDR_STATUS, status);
+      check_value($sformatf("STATUS in read %0d after a ring reset, while a list that was being sent waits", i),
+                  status, 32'h0000_0002, 32'h0000_0003);
+    end
+
+    note("a frame started after the ring reset while the older list waits");
+    run_set(1'b1);
+    taken = pix_beats_accepted;
+    frame_push(CASE_BLOCKS, 1, 1'b1, FAULT_NONE, -1);
+    wait_pixels_taken(taken + case_beats[CASE_BLOCKS], 20000);
+    run_set(1'b0);
+    reg_expect("STATUS with run clear and two frames in the core", ADDR_STATUS, 32'h0000_0002, 32'h0000_0003);
+
+    // Let the older list end, and hold the new one back
+    cand_hold_after_list = 1'b1;
+    cand_hold = 1'b0;
+    while (lists_done == lists_before)
+      @(negedge clk);
+    ring_cycles_wait(4);
+    reg_expect("STATUS after the older list's cand_last, with the later frame's list held back", ADDR_STATUS,
+               32'h0000_0002, 32'h0000_0003);
+    error_clear();
+    reg_write(ADDR_THRESHOLD, 32'h0000_007f);
+    ring_flush();
+    error_expect(4'h1, 4'hf);
+    reg_write(ADDR_ERROR, 32'h1);
+
+    // The later list ends, and the write was never taken
+    cand_hold = 1'b0;
+    wait_lists(100000);
+    hint_stopped = 2;
+    wait_stopped();
+    reg_expect("THRESHOLD after a write refused while a frame was in progress", ADDR_THRESHOLD, 32'h0, 32'hffff_ffff);
+    frame_count_expect();
+    error_expect(4'h0, 4'hf);
   endtask
 
   task automatic stream_fault_frame(input int f, input int fault, input int fault_beat, input string what);
