@@ -2613,6 +2613,14 @@ module guillemot_rpe_tb;
     error_expect(4'h0, 4'hf);
   endtask
 
+  // Wait until every bad beat taken so far has reached ERROR.stream. Flips of
+  // the error toggle are spaced by 64 clk cycles, so the last of several bad
+  // beats in a row can arrive that much after the first.
+  task automatic stream_error_settle();
+    core_cycles_wait(70);
+    ring_cycles_wait(5);
+  endtask
+
   task automatic stream_fault_frame(input int f, input int fault, input int fault_beat, input string what);
     note(what);
     error_state[ERR_STREAM] = 2;
@@ -2647,7 +2655,7 @@ module guillemot_rpe_tb;
     taken = pix_beats_accepted;
     stray_push(7);
     wait_pixels_taken(taken + 7, 5000);
-    core_cycles_wait(50);
+    stream_error_settle();
     reg_expect("ERROR after stray beats", ADDR_ERROR, 32'h8, 32'hffff_ffff);
     reg_write(ADDR_ERROR, 32'h8);
     ring_flush();
@@ -2655,6 +2663,53 @@ module guillemot_rpe_tb;
     run_frames(CASE_TINY, 1, 1, 100000);
     frame_count_expect();
     stop_engine();
+    error_expect(4'h0, 4'hf);
+
+    for (int repeat_index = 0; repeat_index < 8; repeat_index++)
+      ring_reset_after_stream_error(repeat_index);
+    stop_engine();
+    error_expect(4'h0, 4'hf);
+  endtask
+
+  // Ring reset of the shortest length after a stream error has been reported
+  // and cleared. The core clears its stream error toggle on the ring reset,
+  // and that clear must never set ERROR.stream again, however late it reaches
+  // the ring side.
+  task automatic ring_reset_after_stream_error(input int repeat_index);
+    int taken;
+    int slot;
+    logic [31:0] value;
+
+    note($sformatf("ring reset %0d after a stream error was reported and cleared", repeat_index));
+    run_set(1'b1);
+    error_state[ERR_STREAM] = 2;
+    taken = pix_beats_accepted;
+    stray_push(1);
+    wait_pixels_taken(taken + 1, 5000);
+    stream_error_settle();
+    reg_expect("ERROR after one stray beat", ADDR_ERROR, 32'h8, 32'hffff_ffff);
+    reg_write(ADDR_ERROR, 32'h8);
+    ring_flush();
+    error_expect(4'h0, 4'hf);
+
+    // Read ERROR in the first packet that the node must take after the reset
+    ring_fall_at = ring_negedges + 2;
+    ring_rise_at = ring_fall_at + ring_reset_cycles();
+    push_after = 1'b1;
+    ring_push_idle(ring_first_edge - 1);
+    slot = read_push(ADDR_ERROR);
+    push_after = 1'b0;
+    while (ring_negedges < ring_rise_at + 3)
+      @(negedge ring_clk);
+    error_state[ERR_STREAM] = 2;
+    read_wait(slot, value);
+    check_value("ERROR in the first read after a ring reset that followed a cleared stream error", value, 32'h0,
+                32'h0000_000f);
+    error_state[ERR_STREAM] = 0;
+
+    // Nothing may arrive later either
+    core_cycles_wait(100);
+    ring_cycles_wait(4);
     error_expect(4'h0, 4'hf);
   endtask
 
