@@ -2214,7 +2214,7 @@ module guillemot_rpe_tb;
   endtask
 
   // FRAME_COUNT must read 0 from the first ring cycle in which STATUS.core_reset
-  // reads 1, through the ring cycle after it falls, until the next frame
+  // reads 1, through the two ring cycles after it falls, until the next frame
   task automatic frame_count_across_core_reset();
     logic [31:0] count [READS_AROUND];
     logic [31:0] status [READS_AROUND];
@@ -2287,8 +2287,8 @@ module guillemot_rpe_tb;
         end else if (count_cycle[cycle] != 32'h0) begin
           if (cycle <= last_seen)
             where = "where STATUS.core_reset reads 1";
-          else if (cycle == last_seen + 1)
-            where = "in the ring cycle after STATUS.core_reset falls";
+          else if (cycle <= last_seen + 2)
+            where = "in the two ring cycles after STATUS.core_reset falls";
           else
             where = "after the core reset and before the next frame";
           fail($sformatf("FRAME_COUNT read %0d in ring cycle %0d at alignment %0d ns, %s",
@@ -2540,7 +2540,7 @@ module guillemot_rpe_tb;
     wait_until($realtime + 0.1 * (rnd() % 100));
     reset_pulse(RESET_RING);
     ring_tx.delete();
-    ring_cycles_wait(3);
+    ring_cycles_wait(4);
     wait_stopped();
     error_expect(4'h0, 4'hf);
     program_case(CASE_SMALL, 1'b1);
