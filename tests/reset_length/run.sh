@@ -59,68 +59,99 @@ if [ $built -eq 0 ]; then
 fi
 echo "reset-length: built in $(( $(date +%s) - start )) s"
 
-# List the runs: name, expected verdict, bench, plusargs
+# List the runs: name, expected verdict, bench, clk period in ns, plusargs
 # A failing run names the check that must fail it: fault (a candidate beat or
 # weight word), read (a read that the ring node did not answer) or count
 # (FRAME_COUNT).
-resets=u_rst_sync,u_ring_rst_sync,u_core_rst_ring_sync,u_abort_sync
-core_resets=u_rst_sync,u_core_rst_ring_sync,u_abort_sync
+resets=u_rst_sync,u_ring_rst_sync,u_core_rst_ring_sync,u_abort_sync,u_stream_error_sync
+core_resets=u_rst_sync,u_core_rst_ring_sync,u_abort_sync,u_stream_error_sync
 pointers=u_write_gray_sync,u_read_gray_sync
+count=g_frame_count_sync
 delay="+sync_delay=$pointers +sync_delay_ns=1.0"
 fault="+sync_late_fall=u_rst_sync +sync_late=u_core_rst_ring_sync $delay"
-runs=(
-  "fault_core_40ns fail:fault rtl +test=min_reset +seed=9 +core_reset_ns=40 $fault"
-  "fault_core_60ns pass rtl +test=min_reset +seed=9 $fault"
-  "late_seed9 pass rtl +test=min_reset +seed=9 +sync_late=$resets $delay +ring_sync_slack=1"
-  "late_rise_seed7 pass rtl +test=min_reset +seed=7 +sync_late_rise=$resets $delay +ring_sync_slack=1"
-  "late_fall_seed7 pass rtl +test=min_reset +seed=7 +sync_late_fall=$resets $delay +ring_sync_slack=1"
-)
-for seed in 1 2 3 4 5 6; do
-  runs+=("random_seed$seed pass rtl +test=min_reset +seed=$seed +sync_random=$resets,$pointers $delay +ring_sync_slack=1")
+runs=()
+
+# Shortest resets from random start states and across a weight word, at the
+# rated clk and at the slowest that the integration notes allow
+for period in 1 5; do
+  suffix=$([ "$period" = 1 ] || echo "_${period}ns")
+  fault_seed=$([ "$period" = 1 ] && echo 9 || echo 4)
+  runs+=(
+    "fault_core_40ns$suffix fail:fault rtl $period +test=min_reset +seed=$fault_seed +core_reset_ns=40 $fault"
+    "fault_core_60ns$suffix pass rtl $period +test=min_reset +seed=$fault_seed $fault"
+    "late_seed9$suffix pass rtl $period +test=min_reset +seed=9 +sync_late=$resets $delay +ring_sync_slack=1"
+    "late_rise_seed7$suffix pass rtl $period +test=min_reset +seed=7 +sync_late_rise=$resets $delay +ring_sync_slack=1"
+    "late_fall_seed7$suffix pass rtl $period +test=min_reset +seed=7 +sync_late_fall=$resets $delay +ring_sync_slack=1"
+  )
+  for seed in 1 2 3 4 5 6; do
+    runs+=("random_seed$seed$suffix pass rtl $period +test=min_reset +seed=$seed +sync_random=$resets,$pointers $delay +ring_sync_slack=1")
+  done
 done
 
-# Core reset: FRAME_COUNT and STATUS read across paired resets, and in turn within one
-runs+=(
-  "core_late_seed5 pass rtl +test=core_reset +seed=5 +sync_late=$core_resets $delay"
-  "core_late_rise_seed11 pass rtl +test=core_reset +seed=11 +sync_late_rise=$core_resets $delay"
-  "core_late_fall_seed5 pass rtl +test=core_reset +seed=5 +sync_late_fall=$core_resets $delay"
-  "core_random_seed5 pass rtl +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
-  "core_random_seed11 pass rtl +test=core_reset +seed=11 +sync_random=u_core_rst_ring_sync $delay"
-  "core_random_all_seed5 pass rtl +test=core_reset +seed=5 +sync_random=$core_resets,$pointers $delay"
-  "core_random_all_seed11 pass rtl +test=core_reset +seed=11 +sync_random=$core_resets,$pointers $delay"
-  "core_random_single_seed5 pass rtl +test=core_reset +seed=5 +single_reset_reads +sync_random=$core_resets,$pointers $delay"
-  "core_random_single_seed11 pass rtl +test=core_reset +seed=11 +single_reset_reads +sync_random=$core_resets,$pointers $delay"
-  "hidden_count_seed5 fail:count hidden +test=core_reset +seed=5"
-  "hidden_count_random_seed5 fail:count hidden +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
-  "hidden_count_random_all_seed11 fail:count hidden +test=core_reset +seed=11 +sync_random=$core_resets,$pointers $delay"
-)
+# Core reset: FRAME_COUNT and STATUS read across paired resets, and in turn
+# within one. At the slowest clk the count's clear can reach the ring side a
+# ring_clk edge after core_rst_ring falls, and later still when the count's
+# synchronizers resolve late.
+for period in 1 5; do
+  suffix=$([ "$period" = 1 ] || echo "_${period}ns")
+  runs+=(
+    "core_late_seed5$suffix pass rtl $period +test=core_reset +seed=5 +sync_late=$core_resets $delay"
+    "core_late_rise_seed11$suffix pass rtl $period +test=core_reset +seed=11 +sync_late_rise=$core_resets $delay"
+    "core_late_fall_seed5$suffix pass rtl $period +test=core_reset +seed=5 +sync_late_fall=$core_resets $delay"
+    "core_random_seed5$suffix pass rtl $period +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
+    "core_random_seed11$suffix pass rtl $period +test=core_reset +seed=11 +sync_random=u_core_rst_ring_sync $delay"
+    "core_random_all_seed5$suffix pass rtl $period +test=core_reset +seed=5 +sync_random=$core_resets,$pointers $delay"
+    "core_random_all_seed11$suffix pass rtl $period +test=core_reset +seed=11 +sync_random=$core_resets,$pointers $delay"
+    "core_random_single_seed5$suffix pass rtl $period +test=core_reset +seed=5 +single_reset_reads +sync_random=$core_resets,$pointers $delay"
+    "core_random_single_seed11$suffix pass rtl $period +test=core_reset +seed=11 +single_reset_reads +sync_random=$core_resets,$pointers $delay"
+    "count_late_seed5$suffix pass rtl $period +test=core_reset +seed=5 +sync_late=$count $delay"
+    "count_late_seed11$suffix pass rtl $period +test=core_reset +seed=11 +sync_late=$count $delay"
+    "count_late_rise_seed5$suffix pass rtl $period +test=core_reset +seed=5 +sync_late=$count +sync_late_rise=$core_resets $delay"
+    "count_random_seed11$suffix pass rtl $period +test=core_reset +seed=11 +sync_late=$count +sync_random=$core_resets,$pointers $delay"
+    "count_random_single_seed5$suffix pass rtl $period +test=core_reset +seed=5 +single_reset_reads +sync_late=$count +sync_random=$core_resets,$pointers $delay"
+    "hidden_count_seed5$suffix fail:count hidden $period +test=core_reset +seed=5"
+    "hidden_count_random_seed5$suffix fail:count hidden $period +test=core_reset +seed=5 +sync_random=u_core_rst_ring_sync $delay"
+    "hidden_count_random_all_seed11$suffix fail:count hidden $period +test=core_reset +seed=11 +sync_random=$core_resets,$pointers $delay"
+  )
+done
 
 # Ring reset: the first read after the release on the fourth edge, alone and
-# with the core reset, and one edge earlier, which a late synchronizer drops
-runs+=(
-  "ring_random_seed6 pass rtl +test=ring_reset +seed=6 +sync_random=$core_resets,$pointers $delay"
-  "ring_random_seed10 pass rtl +test=ring_reset +seed=10 +sync_random=$core_resets,$pointers $delay"
-  "ring_late_ring_sync_seed3 pass rtl +test=ring +seed=3 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
-  "ring_reset_late_ring_sync_seed6 pass rtl +test=ring_reset +seed=6 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
-  "ring_random_ring_sync_seed3 pass rtl +test=ring +seed=3 +sync_random=$resets +ring_sync_slack=1"
-  "ring_third_edge_seed3 pass rtl +test=ring +seed=3 +ring_first_edge=3 +ring_sync_slack=1"
-  "ring_third_edge_late_seed3 fail:read rtl +test=ring +seed=3 +ring_first_edge=3 +ring_sync_slack=1 +sync_late=u_ring_rst_sync"
-)
+# with the core reset, and one edge earlier, which a late synchronizer drops;
+# a list that the reset lets finish; ERROR.stream after the reset's clear of
+# the stream error toggle
+for period in 1 5; do
+  suffix=$([ "$period" = 1 ] || echo "_${period}ns")
+  runs+=(
+    "ring_random_seed6$suffix pass rtl $period +test=ring_reset +seed=6 +sync_random=$core_resets,$pointers $delay"
+    "ring_random_seed10$suffix pass rtl $period +test=ring_reset +seed=10 +sync_random=$core_resets,$pointers $delay"
+    "ring_late_ring_sync_seed3$suffix pass rtl $period +test=ring +seed=3 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
+    "ring_reset_late_ring_sync_seed6$suffix pass rtl $period +test=ring_reset +seed=6 +sync_late=u_ring_rst_sync +ring_sync_slack=1"
+    "ring_random_ring_sync_seed3$suffix pass rtl $period +test=ring +seed=3 +sync_random=$resets +ring_sync_slack=1"
+    "ring_third_edge_seed3$suffix pass rtl $period +test=ring +seed=3 +ring_first_edge=3 +ring_sync_slack=1"
+    "ring_third_edge_late_seed3$suffix fail:read rtl $period +test=ring +seed=3 +ring_first_edge=3 +ring_sync_slack=1 +sync_late=u_ring_rst_sync"
+    "stream_late_seed8$suffix pass rtl $period +test=stream +seed=8 +sync_late_fall=u_ring_rst_sync +sync_late=u_stream_error_sync +ring_sync_slack=1"
+    "stream_late_seed3$suffix pass rtl $period +test=stream +seed=3 +sync_late_fall=u_ring_rst_sync +sync_late=u_stream_error_sync +ring_sync_slack=1"
+    "stream_random_seed8$suffix pass rtl $period +test=stream +seed=8 +sync_random=$resets +ring_sync_slack=1"
+  )
+done
 
 # Run them, a few at a time
 echo "reset-length: running ${#runs[@]} runs on $jobs threads"
 for entry in "${runs[@]}"; do
-  read -r name expect variant plusargs <<< "$entry"
+  read -r name expect variant period plusargs <<< "$entry"
   bench=$out/obj/bench
   if [ "$variant" = hidden ]; then
     bench=$out/hidden_count/obj/bench
   fi
-  echo "$bench $plusargs +period_ns=1" > "$out/logs/$name.log.cmd"
+
+  # A slower clk stretches every test, and the watchdog with it
+  plusargs="$plusargs +watchdog_us=$((250 * period)) +period_ns=$period"
+  echo "$bench $plusargs" > "$out/logs/$name.log.cmd"
   while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
     sleep 0.2
   done
   echo "reset-length: starting $name"
-  "$bench" $plusargs +period_ns=1 > "$out/logs/$name.log" 2>&1 &
+  "$bench" $plusargs > "$out/logs/$name.log" 2>&1 &
 done
 wait
 
@@ -128,7 +159,7 @@ wait
 status=0
 open_runs=0
 for entry in "${runs[@]}"; do
-  read -r name expect variant plusargs <<< "$entry"
+  read -r name expect variant period plusargs <<< "$entry"
   log=$out/logs/$name.log
   failure=$(grep -m 1 "BENCH FAIL" "$log")
   if [ -n "$failure" ]; then
@@ -178,7 +209,7 @@ for entry in "${runs[@]}"; do
     echo "reset-length: ok    $name ($verdict as expected)"
   else
     echo "reset-length: MISS  $name: expected $expect, got $verdict"
-    echo "  $plusargs"
+    echo "  $plusargs +period_ns=$period"
     grep -m 3 "BENCH FAIL\|%Error" "$log" | sed 's/^/  /'
     status=1
   fi
