@@ -1691,8 +1691,8 @@ module guillemot_rpe_tb;
   endtask
 
   // CTRL.run cleared while the next frame's first beat waits for a grid line
-  // buffer. The small case needs a grid row credit at the start of every
-  // frame, because its 44 sets take longer per grid row than its pixels.
+  // buffer. In the small case that beat always waits for a grid row credit,
+  // because its 44 sets take longer per grid row than its pixels do.
   task automatic run_cleared_at_waiting_frame();
     int first_beat;
     int lists_before;
