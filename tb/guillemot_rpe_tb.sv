@@ -2107,6 +2107,107 @@ module guillemot_rpe_tb;
     error_expect(4'h0, 4'hf);
   endtask
 
+  // A CTRL.run pulse of one write packet against a waiting first beat, then a
+  // guarded write on the fourth ring_clk edge after the clear. The write must
+  // be refused if the pulse started the frame, and accepted if it did not.
+  task automatic test_guard_round_trip();
+    localparam int TRIALS = 8;
+    localparam logic [31:0] HIGH_THRESHOLD = 32'h0000_007f;
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] threshold;
+    int slots [3];
+    int taken;
+    int started;
+    realtime rise;
+    realtime lead;
+    realtime offset;
+    string where;
+
+    load_case(CASE_EMPTY);
+    build_block_case();
+    if (case_frame_cands[CASE_EMPTY][0] != 1 || !cand_mem[CASE_EMPTY * MAX_CANDS][30])
+      fail("the empty case does not hold a single beat with the empty bit");
+    power_on_reset();
+    program_case(CASE_BLOCKS, 1'b1);
+    error_expect(4'h0, 4'hf);
+
+    started = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      // Offer block frame 1 while run is clear
+      stop_engine();
+      ring_cycles_wait(rnd_range(1, 9));
+      taken = pix_beats_accepted;
+      frame_push(CASE_BLOCKS, 1, 1'b0, FAULT_NONE, -1);
+      core_cycles_wait(20);
+      if (pix_beats_accepted != taken)
+        fail($sformatf("trial %0d: a pixel beat was taken with CTRL.run clear", trial));
+
+      // Pulse run, then write THRESHOLD with its data on the fourth edge after the clear
+      ring_push(1'b1, header(NODE_ID, OP_WRITE, ADDR_CTRL), 0, EXP_AUTO, 300 + trial);
+      ring_push(1'b0, 32'h1, 0, EXP_AUTO, 0);
+      write_push(ADDR_CTRL, 32'h0, EXP_AUTO);
+      ring_push_idle(2);
+      write_push(ADDR_THRESHOLD, HIGH_THRESHOLD, EXP_UNKNOWN);
+      ring_flush();
+      if (config_edge - run_clear_edge != 4)
+        fail($sformatf("trial %0d: the THRESHOLD write was sampled %0d ring_clk edges after the clear, not 4", trial,
+                       config_edge - run_clear_edge));
+
+      // Measure how long before a clk edge run_request rises, two ring edges after the header
+      rise = marker_time + 2.5 * ring_period;
+      offset = rise - clk_period / 2.0;
+      lead = clk_period - (offset - $floor(offset / clk_period) * clk_period);
+
+      // Read busy, the error bit and the register in one sequence
+      slots[0] = read_push(ADDR_STATUS);
+      slots[1] = read_push(ADDR_ERROR);
+      slots[2] = read_push(ADDR_THRESHOLD);
+      read_wait(slots[0], status);
+      read_wait(slots[1], error);
+      read_wait(slots[2], threshold);
+      if (error[ERR_CONFIG] == (threshold[7:0] == HIGH_THRESHOLD[7:0]))
+        fail($sformatf("trial %0d: ERROR.config %0d does not match THRESHOLD 0x%02x", trial, error[ERR_CONFIG],
+                       threshold[7:0]));
+      where = $sformatf("trial %0d, run_request rising at %0.1f ns, %0.3f ns before a clk edge", trial, rise, lead);
+
+      if (status[1]) begin
+        // Check that the frame, started by the pulse, kept the old threshold
+        started++;
+        if (!error[ERR_CONFIG])
+          fail($sformatf("THRESHOLD write on the fourth ring_clk edge after CTRL.run cleared was accepted into the frame that the run pulse started (%s)",
+                         where));
+        note($sformatf("%s: the pulse started the frame, and the write was refused", where));
+        list_push(CASE_BLOCKS, 1);
+        wait_lists(100000);
+      end else begin
+        // Without a frame the write stands, and the frame takes it at the next run
+        if (error[ERR_CONFIG])
+          fail($sformatf("THRESHOLD write on the fourth ring_clk edge after CTRL.run cleared was refused with no frame in progress (%s)",
+                         where));
+        core_cycles_wait(200);
+        if (pix_beats_accepted > taken + 2)
+          fail($sformatf("%0d pixel beats taken after a pulse that STATUS.busy says started no frame (%s)",
+                         pix_beats_accepted - taken, where));
+        note($sformatf("%s: no frame started, and the write was accepted", where));
+        list_push(CASE_EMPTY, 0);
+        run_set(1'b1);
+        wait_lists(100000);
+      end
+
+      // Restore the block threshold and the error bit
+      reg_write(ADDR_ERROR, 32'h1);
+      stop_engine();
+      reg_write(ADDR_THRESHOLD, case_register(CASE_BLOCKS, ADDR_THRESHOLD));
+      ring_flush();
+      reg_expect("THRESHOLD restored", ADDR_THRESHOLD, case_register(CASE_BLOCKS, ADDR_THRESHOLD), 32'h0000_00ff);
+      error_expect(4'h0, 4'hf);
+    end
+
+    note($sformatf("%0d of %0d run pulses started their frame", started, TRIALS));
+    frame_count_expect();
+  endtask
+
   // Read one register back to back across a core reset of the shortest
   // length. The reset falls at a fixed offset from a marked ring word, so two
   // calls with one offset see the same alignment of both clocks.
@@ -2816,6 +2917,7 @@ module guillemot_rpe_tb;
       "tiny_empty": fork test_tiny_empty(); join
       "ring": fork test_ring(); join
       "guard": fork test_guard(); join
+      "guard_round_trip": fork test_guard_round_trip(); join
       "core_reset": fork test_core_reset(); join
       "ring_reset": fork test_ring_reset(); join
       "stream": fork test_stream(); join
