@@ -1,7 +1,7 @@
 Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 --- a/tb/guillemot_rpe_tb.sv
 +++ b/tb/guillemot_rpe_tb.sv
-@@ -10,7 +10,13 @@
+@@ -19,7 +19,13 @@
    localparam int CASE_TINY = 2;
    localparam int CASE_EMPTY = 3;
    localparam int CASE_BLOCKS = 4;
@@ -16,7 +16,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    localparam int MAX_PIXELS = 16384;
    localparam int MAX_CANDS = 256;
    localparam int MAX_REGS = 128;
-@@ -121,6 +127,7 @@
+@@ -130,6 +136,7 @@
    int sweep_kinds = 7;
    int random_trials = 6;
    bit finished = 1'b0;
@@ -24,7 +24,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
    // Shortest reset of each pin, and ring_clk edges that the ring node may
    // take beyond two to enter or leave reset
-@@ -172,7 +179,9 @@
+@@ -184,7 +191,9 @@
    // Test vectors
    //--------------------------------------------------------------------------
  
@@ -35,7 +35,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    bit case_loaded [CASES];
    int case_frames [CASES];
    int case_beats [CASES];
-@@ -913,7 +922,7 @@
+@@ -926,7 +935,7 @@
      if (addr == ADDR_CTRL)
        return 32'h0000_0001;
      if (addr == ADDR_FRAME_SHAPE)
@@ -44,7 +44,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      if (addr == ADDR_THRESHOLD)
        return 32'h0000_00ff;
      if (addr == ADDR_LAYERS)
-@@ -1493,10 +1502,15 @@
+@@ -1524,10 +1533,15 @@
  
    task automatic power_on_reset();
      realtime t;
@@ -61,7 +61,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      ring_rst_n = 1'b1;
      t = safe_time($realtime + 0.1 * (rnd() % 200));
      wait_until(t);
-@@ -1557,9 +1571,11 @@
+@@ -1592,9 +1606,11 @@
      int frames;
      longint span;
      real utilization;
@@ -73,7 +73,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      power_on_reset();
      reg_expect("ID", ADDR_ID, ID_VALUE, 32'hffff_ffff);
      program_case(CASE_WORKLOAD, 1'b1);
-@@ -1578,13 +1594,33 @@
+@@ -1613,13 +1629,33 @@
      utilization = real'(frames - 1) * real'(case_macs[CASE_WORKLOAD]) * 100.0 / (32.0 * real'(span));
      note($sformatf("%0d cycles from the first list's end to the last, %0d MACs per frame", span,
                     case_macs[CASE_WORKLOAD]));
@@ -108,7 +108,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    endtask
  
    task automatic test_small();
-@@ -1785,7 +1821,7 @@
+@@ -1843,7 +1879,7 @@
          read_wait(slots[i], value);
      end
      reg_expect("THRESHOLD after writing all ones", ADDR_THRESHOLD, 32'h0000_00ff, 32'hffff_ffff);
@@ -117,7 +117,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      reg_expect("unmapped register", 12'h013, 32'h0, 32'hffff_ffff);
      error_expect(4'h0, 4'hf);
  
-@@ -2004,9 +2040,11 @@
+@@ -2062,9 +2098,11 @@
      verify_config(CASE_TINY);
      frame_count_expect();
  
@@ -131,7 +131,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      error_expect(4'h0, 4'hf);
  
      note("weight load while CTRL.run is set and the engine waits for a frame");
-@@ -2654,6 +2692,146 @@
+@@ -2820,6 +2858,146 @@
      end
    endtask
  
@@ -278,7 +278,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    //--------------------------------------------------------------------------
    // Main
    //--------------------------------------------------------------------------
-@@ -2662,6 +2840,7 @@
+@@ -2828,6 +3006,7 @@
  
    initial begin : main
      string text;
@@ -286,7 +286,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
      for (int i = 0; i < 64; i++) begin
        reg_value[i] = 32'h0;
-@@ -2682,6 +2861,8 @@
+@@ -2848,6 +3027,8 @@
        list_done_cycle[i] = 0;
      for (int c = 0; c < CASES; c++)
        case_loaded[c] = 1'b0;
@@ -295,7 +295,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
      // Options
      $timeformat(-9, 1, " ns", 0);
-@@ -2713,10 +2894,19 @@
+@@ -2881,10 +3062,19 @@
        rng_state = 1;
      void'(rnd());
  
@@ -319,7 +319,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      if ($value$plusargs("watchdog_us=%s", text))
        watchdog_us = text.atoreal();
      note($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns at phase %0.1f ns", test_name, seed,
-@@ -2743,18 +2933,22 @@
+@@ -2911,19 +3101,23 @@
      join_none
  
      // Each test runs in a process of its own, which keeps the compiled bench small
@@ -329,6 +329,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 -      "tiny_empty": fork test_tiny_empty(); join
 -      "ring": fork test_ring(); join
 -      "guard": fork test_guard(); join
+-      "guard_round_trip": fork test_guard_round_trip(); join
 -      "core_reset": fork test_core_reset(); join
 -      "ring_reset": fork test_ring_reset(); join
 -      "stream": fork test_stream(); join
@@ -343,6 +344,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 +        "tiny_empty": fork test_tiny_empty(); join
 +        "ring": fork test_ring(); join
 +        "guard": fork test_guard(); join
++        "guard_round_trip": fork test_guard_round_trip(); join
 +        "core_reset": fork test_core_reset(); join
 +        "ring_reset": fork test_ring_reset(); join
 +        "stream": fork test_stream(); join
