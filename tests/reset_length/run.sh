@@ -135,6 +135,19 @@ for period in 1 5; do
   )
 done
 
+# Write guard: a guarded write on the fourth ring_clk edge after CTRL.run is
+# cleared, behind a run pulse of two ring_clk cycles that starts a frame, with
+# the run and stopped synchronizers late and their paths at the full crossing
+# delay. The guard holds up to a 4.5 ns clk and fails above it, which
+# signoff/pending lists.
+guard="+sync_late=u_run_sync,u_stopped_sync +sync_delay=u_run_sync,u_stopped_sync +sync_delay_ns=1.0"
+runs+=(
+  "guard_late_seed2 pass rtl 1 +test=guard_round_trip +seed=2 $guard"
+  "guard_late_seed2_4.5ns pass rtl 4.5 +test=guard_round_trip +seed=2 $guard"
+  "guard_late_seed4_4.5ns pass rtl 4.5 +test=guard_round_trip +seed=4 $guard"
+  "guard_late_seed2_5ns open:guard_slow_clk rtl 5 +test=guard_round_trip +seed=2 $guard"
+)
+
 # Run them, a few at a time
 echo "reset-length: running ${#runs[@]} runs on $jobs threads"
 for entry in "${runs[@]}"; do
@@ -145,7 +158,8 @@ for entry in "${runs[@]}"; do
   fi
 
   # A slower clk stretches every test, and the watchdog with it
-  plusargs="$plusargs +watchdog_us=$((250 * period)) +period_ns=$period"
+  watchdog_us=$(awk -v period="$period" 'BEGIN { printf "%d", 250 * period + 0.5 }')
+  plusargs="$plusargs +watchdog_us=$watchdog_us +period_ns=$period"
   echo "$bench $plusargs" > "$out/logs/$name.log.cmd"
   while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
     sleep 0.2
