@@ -127,7 +127,12 @@ shift mode both clocks run at 10 ns and ``scan_en`` is 1.
 
 The core logic relies on ``clk`` running at least twice as fast as
 ``ring_clk``. The write guard of the configuration registers waits four
-``ring_clk`` cycles for the core's acknowledgement, which assumes that ratio.
+``ring_clk`` cycles for the core's acknowledgement, which holds only for a
+``clk`` period of 4.5 ns or less. From 4.6 to 5 ns, a guarded write on the
+fourth edge after ``CTRL.run`` is cleared can land in a frame that a run pulse
+of two ``ring_clk`` cycles started, when both synchronizers on the way resolve
+late. This is an open item of the current RTL. Until it is repaired, run
+``clk`` at 4.5 ns or faster.
 
 Resets
 ------
