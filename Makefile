@@ -129,9 +129,10 @@ revision-views:
 	done
 	rm -rf $(VIEWS_DIR)/$(REVISION)
 	mkdir -p $(VIEWS_DIR)/$(REVISION)
-	sed '/set_driving_cell/d' $(VIEWS_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final_views.sdc
+	sed '/set_driving_cell/d' constraints/func.sdc > $(VIEWS_RESULTS)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 		$(VIEWS_ORFS) CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR)/$(REVISION) \
+			CONSTRAINTS_DIR=$(CURDIR)/constraints VIEW_SDC=$(VIEWS_RESULTS)/func_views.sdc \
 			RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
 	done
 	for mode in $(VIEW_MODES); do \
@@ -144,15 +145,12 @@ revision-views:
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(REVISION)/guillemot_rpe.spef
 	$(MAKE) --no-print-directory views-check REVISION=$(REVISION)
 
-# Every view of one revision is there and not empty
+# Every view of one revision is there and not empty, and the functional
+# SDC and Liberty views hold scan_en at 0
 views-check:
 	@test -n "$(REVISION)" || { echo "views: FAIL, give REVISION"; exit 1; }
-	@for file in guillemot_rpe.lef guillemot_rpe.gds guillemot_rpe.v guillemot_rpe.spef \
-		$(foreach corner,$(VIEW_CORNERS),guillemot_rpe_$(corner).lib) $(foreach mode,$(VIEW_MODES),guillemot_rpe_$(mode).sdc); do \
-		test -s $(VIEWS_DIR)/$(REVISION)/$$file || { echo "views: FAIL, $(REVISION) has no $$file, or it is empty"; exit 1; }; \
-	done
 	ls -l $(VIEWS_DIR)/$(REVISION)
-	@echo "views: PASS, every view of the $(REVISION) revision is in $(VIEWS_DIR)/$(REVISION)"
+	python3 scripts/check_views.py $(VIEWS_DIR)/$(REVISION) guillemot_rpe "$(VIEW_CORNERS)" "$(VIEW_MODES)"
 
 # Insertion and port-register skew of the built tree at SS, TT and FF
 clock-report:

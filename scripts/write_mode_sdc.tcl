@@ -16,6 +16,10 @@ if {[llength $::env(CORNERS)] != 1} {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# Time the mode as sign-off does, with scan_en held at 0 in the functional
+# mode. The flow's SCAN_ENABLE_FREE would leave it free for hold repair.
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
+
 # Propagate the built tree, as sign-off does for a routed layout
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
