@@ -444,3 +444,102 @@ base layout that ``make`` builds with the revision.
        1,150 in run 39, the rest resized by setup repair), and ``HB`` cells
        appear nowhere else. ``make pin-access`` on run 36's tree passed with
        1,010 of them.
+
+Frame count and reset crossing revision
+---------------------------------------
+
+Four faults were found in the RTL and the hand-off scripts after the hold
+recovery revision, three of them in the core's count of frames in progress
+and in the crossings that a reset clears. The RTL repair is in commit
+861615d, the bench and reset-length checks that fail on the RTL before it
+are in 28c8706 to b9fc0af, and run 40 lays out both revisions with it. The
+specification derives both minimum reset lengths again over every crossing
+that a reset clears and over the whole ``clk`` range ("Minimum reset
+length"), and both pins' minimums stand. A fifth item, found while checking
+the derivation, stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FC-1
+     - high
+     - A ``pix_tuser`` beat taken with run set, which waited for a grid
+       line buffer, was stranded when ``CTRL.run`` was cleared. The core
+       counted frames only from ``frame_start``, so ``STATUS`` read
+       ``stopped``, the write guard and the weight push opened, and the frame
+       later ran in the configuration written meanwhile.
+     - Each beat keeps the value of run at the cycle in which it was taken.
+       A waiting ``pix_tuser`` beat taken with run set starts its frame once
+       it has a credit, and ``frame_waiting`` counts it in ``core_busy``,
+       ``core_stopped`` and ``weight_load_enable``.
+     - Bench run ``small`` (seed 1), which fails on the RTL before the
+       repair at the ``STATUS`` read after ``CTRL.run`` is cleared (read
+       ``0x00001601``, expected ``busy``).
+   * - FC-2
+     - high
+     - The ring reset cleared the sequencer's count of frames in progress
+       while the suppression unit went on sending its list. ``STATUS`` read
+       ``stopped`` while that list waited, and its ``list_done`` later took
+       the count of the frame that started after the reset, so a guarded
+       write was accepted into that frame.
+     - ``abort`` sets the count to 1 while the list is being sent
+       (``list_sending``) and to 0 otherwise. Only the core reset resets the
+       count and the three outputs.
+     - Bench runs ``ring_reset`` (seeds 6 and 10), and the reset-length runs
+       ``ring_random`` and ``ring_reset_late_ring_sync``, which fail on the
+       RTL before the repair with ``STATUS`` ``0x00000901``.
+   * - FC-3
+     - medium
+     - A ring reset of the minimum length could set ``ERROR.stream`` again
+       after it had been cleared. The core clears the error toggle on
+       ``abort``, and that clear could reach the ring side after its reset
+       had ended, where it counted as an event.
+     - After a ring reset the ring side takes no change of the toggle as an
+       event until it has seen the toggle at 0, which the core holds for at
+       least 64 ``clk`` cycles after ``abort``. This holds at any reset
+       length.
+     - Bench run ``stream`` (seed 8) ends with eight minimum ring resets
+       after a cleared error. The reset-length runs ``stream_late`` and
+       ``stream_random`` fail on the RTL before the repair (``ERROR`` read
+       ``0x00000008``) at 1 and 5 ns.
+   * - FC-4
+     - medium
+     - The frame count's clear after a core reset could reach the ring side
+       after ``FRAME_COUNT`` stopped reading 0, one ring cycle after the core
+       reset, when a frame count synchronizer resolved late or ``clk`` ran
+       slow. A read then returned a torn or stale count.
+     - ``FRAME_COUNT`` reads 0 for two ring cycles after the core reset.
+     - The reset-length runs ``count_late``, ``count_late_rise``,
+       ``count_random`` and ``count_random_single``, which fail on the RTL
+       before the repair at 1 and 5 ns.
+   * - FC-5
+     - medium
+     - The hand-off functional SDC and both Liberty views were written with
+       the flow's ``SCAN_ENABLE_FREE`` set, so they left ``scan_en`` free
+       with a setup false path from it, unlike the functional mode that
+       sign-off times.
+     - Both views scripts clear the variable and read
+       ``constraints/func.sdc``. ``make views-check`` fails where the
+       functional SDC does not hold ``scan_en`` at 0 or has a false path on
+       it, or where a Liberty view has a timing arc on ``scan_en``.
+     - FC5_COVERED
+   * - FC-6
+     - medium, open
+     - With ``clk`` slower than 4.5 ns, which the integration notes allowed
+       up to 5 ns, a guarded write on the fourth ``ring_clk`` edge after
+       ``CTRL.run`` is cleared can land in a frame that a run pulse of two
+       ``ring_clk`` cycles started. The ring side still reads the
+       ``stopped`` from before the pulse when ``u_run_sync`` and
+       ``u_stopped_sync`` both resolve late behind 1.0 ns crossing delays.
+     - Not repaired. A repair lengthens the guard or waits for the core to
+       acknowledge the cleared run, which changes the write rule of the
+       interface document. The integration notes limit ``clk`` to 4.5 ns
+       until then.
+     - Reset-length runs ``guard_round_trip``: pass at 1 and 4.5 ns, and
+       the 5 ns run is open (``signoff/pending``, ``guard_slow_clk``).

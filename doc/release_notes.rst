@@ -75,6 +75,25 @@ the list is empty (run 29).
   (``make hold-floor``). The ECO stage checks hold after its route and may
   buffer base nets within its 300 cells, and a script checks its frozen
   exceptions against the cells that it changes.
+- **Frames in progress (integration).** From commit 861615d, a frame whose
+  ``pix_tuser`` beat was taken with run set counts as in progress while that
+  beat waits for a grid line buffer, and it finishes if ``CTRL.run`` is
+  cleared meanwhile. A list that a ring reset lets finish keeps ``busy`` at 1
+  until its ``cand_last``. In both cases release 1.1 read ``stopped`` and
+  accepted guarded writes and weight words into a running frame (design
+  review, "Frame count and reset crossing revision", FC-1 and FC-2).
+- **Resets and crossings (integration).** A ring reset's own clear of the
+  stream error state no longer sets ``ERROR.stream``, at any reset length,
+  and ``FRAME_COUNT`` reads 0 for two ring cycles after a core reset, one
+  more than before (FC-3, FC-4). The minimum reset lengths are derived again
+  over every crossing that a reset clears and every allowed ``clk`` period,
+  and they stand at 60 ns and 40 ns. ``make reset-length`` runs at 1 and
+  5 ns.
+- **Write guard at a slow clk (open).** The write guard holds only for a
+  ``clk`` period of 4.5 ns or less, not the 5 ns that release 1.1's
+  integration notes allowed (FC-6, ``signoff/pending``).
+- **Hand-off views.** The functional SDC and both Liberty views hold
+  ``scan_en`` at 0, as sign-off times the functional mode (FC-5).
 
 Release 1.1
 -----------

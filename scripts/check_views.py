@@ -44,7 +44,8 @@ def main():
     # Check that the functional SDC holds scan_en at 0
     func_sdc = folder / f"{design}_func.sdc"
     if "func" in modes and func_sdc.is_file():
-        lines = func_sdc.read_text().splitlines()
+        # Join the continued lines that write_sdc splits a command into
+        lines = func_sdc.read_text().replace("\\\n", " ").splitlines()
         held = [line for line in lines
                 if line.startswith("set_case_analysis 0") and re.search(r"\bscan_en\b", line)]
         freed = [line for line in lines
