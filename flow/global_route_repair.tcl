@@ -7,8 +7,11 @@ source $::env(FLOW_SCRIPTS)/repair_hold.tcl
 set congestion_report $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Repair slew, capacitance and fanout on the routed estimate
+# Repair to 30 % under the slew limit. The estimate read long nets up to a
+# third low against the extraction: a clock-gate enable at 255 ps here was
+# 379 ps at sign-off, against the 320 ps limit (run 40).
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -verbose -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
