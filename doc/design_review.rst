@@ -528,7 +528,11 @@ the derivation, stays open.
        ``constraints/func.sdc``. ``make views-check`` fails where the
        functional SDC does not hold ``scan_en`` at 0 or has a false path on
        it, or where a Liberty view has a timing arc on ``scan_en``.
-     - FC5_COVERED
+     - ``make views-check`` on run 40's views of both revisions: one case
+       analysis and no false path on ``scan_en`` in the functional SDC, and
+       no timing arc on ``scan_en`` in either Liberty view. On views written
+       by the scripts before the fix from run 40's base, the check failed on
+       all three.
    * - FC-6
      - medium, open
      - With ``clk`` slower than 4.5 ns, which the integration notes allowed

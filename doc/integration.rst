@@ -194,8 +194,9 @@ Hand-off views
 
 ``make views`` writes each revision's views into ``build/views/base`` and
 ``build/views/eco`` from its final layout. Each Liberty view is written in a
-session that loads its corner alone, from the final SDC without its driving
-cells, so that the port driver is not counted into every arc. Each mode's
+session that loads its corner alone, from the functional SDC without its
+driving cells, so that the port driver is not counted into every arc, and
+with ``scan_en`` held at 0, as sign-off times the functional mode. Each mode's
 SDC is written from the final layout with the built tree, so its port delays
 refer to the register nearest the clock's mean arrival by name and need
 none of the helpers that the source constraints call.
@@ -211,12 +212,11 @@ Parasitics             ``guillemot_rpe.spef``
 Constraints            ``guillemot_rpe_func.sdc``, ``guillemot_rpe_shift.sdc``
 =====================  =================================================
 
-The views of release 1.0 were written from run 20's base layout and run
-21's ECO layout, both signed off. The two revisions' LEF abstracts are
-identical, byte for byte. Clock-to-output at the ports counts from the clock
-port through the block's tree: ``cand_valid`` at the smallest load takes
-463 ps at SS and 266 ps at FF in the base views, and 467 ps and 268 ps in
-the ECO's.
+The views were written from run 40's base and ECO layouts, both signed
+off. The two revisions' LEF abstracts are identical, byte for byte.
+Clock-to-output at the ports counts from the clock port through the block's
+tree: ``cand_valid`` at the smallest load and clock slew of the tables takes
+511 ps at SS and 295 ps at FF in both revisions' views.
 
 The SRAMs inside have typical timing only, so the Liberty views of the block
 are estimates where macro paths bind.

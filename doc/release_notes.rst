@@ -19,11 +19,14 @@ layout's hold buffers at their causes (scan order, hold repair, SRAM clock
 lead). Run 39 built both revisions with it and signed them off: 1,150 hold
 buffers against 12,660, 51,255 cells against 62,791, hold +9.6 ps and setup
 +15.4 ps at sign-off, 11.12 mW of standard-cell power, and an ECO of 236
-cells. The release run from a clean checkout, ``make release`` and the
-hand-off views are still to come. The changes below go out with release
-1.2.
-Release 1.1 left two rows in ``signoff/pending``, and main closes both, so
-the list is empty (run 29).
+cells. Run 40 laid out both revisions again with the RTL repair of commit
+861615d, signed both off with their figures recorded in
+``runs/signoff.csv``, and wrote the hand-off views of both from its layouts.
+Its base setup is +4.3 ps, short of the +10 ps that release 1.2 aims at. The
+release run from a clean checkout and ``make release`` are still to come.
+The changes below go out with release 1.2.
+Release 1.1 left two rows in ``signoff/pending``, and main closes both (run
+29). The list holds one new row, ``guard_slow_clk`` (below).
 
 - **First words after a ring reset (integration).** The ring node is sure to
   take a packet only when its header is sampled on the fourth ``ring_clk``

@@ -55,6 +55,9 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 38     a43d8b7  clock tree             +0.56     0         +16.82    n/a       n/a     13,626      ``32_hold_recovery_trials.rst``
 39     a43d8b7  GDS and sign-off       +15.4     0         +9.6      0         0       13,637      ``39_hold_recovery_build.rst``
 39     ec3e624  ECO GDS and sign-off   +15.5     0         +8.0      n/a       0       13,660      ``39_hold_recovery_build.rst``
+40     78988db  GDS, sign-off failed   +6.4      0         +9.7      0         0       13,638      ``40_frame_count_repair.rst``
+40     91b9dbd  GDS and sign-off       +4.3      0         +10.5     0         0       13,660      ``40_frame_count_repair.rst``
+40     2d7dccd  ECO GDS and sign-off   +7.1      0         +9.8      n/a       0       13,683      ``40_frame_count_repair.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
 
 Pictures
@@ -63,10 +66,10 @@ Pictures
 ==========================  ==========================================================================
 File                        Drawn from
 ==========================  ==========================================================================
-``layout_placed.png``       run 39's detailed placement (``3_place.odb``), routing layers hidden
+``layout_placed.png``       run 40's detailed placement (``3_place.odb``), routing layers hidden
                             (``scripts/layout_image.tcl``, ``LAYOUT_CELLS_ONLY=1``)
-``layout_routed.png``       run 39's final layout without the M8 and M9 straps
+``layout_routed.png``       run 40's final base layout without the M8 and M9 straps
                             (``scripts/layout_image.tcl``)
-``layout_eco.png``          run 39's ECO layout, the ECO's cells highlighted
+``layout_eco.png``          run 40's ECO layout, the ECO's cells highlighted
 ``layout_trial_final.png``  the trial layout of run 08
 ==========================  ==========================================================================

@@ -16,17 +16,17 @@ guillemot_rpe,timed_endpoints,38306
 guillemot_rpe,wire_length_um,345727
 guillemot_rpe_eco,bench_cycles,207586
 guillemot_rpe_eco,bench_mac_utilization_pct,88.75
-guillemot_rpe_eco,cell_area_um2,8411.92
+guillemot_rpe_eco,cell_area_um2,7633.65
 guillemot_rpe_eco,core_area_um2,25020.7
 guillemot_rpe_eco,die_area_um2,25790.6
-guillemot_rpe_eco,eco_cells_added_or_moved,234
-guillemot_rpe_eco,excepted_endpoints,1732
+guillemot_rpe_eco,eco_cells_added_or_moved,235
+guillemot_rpe_eco,excepted_endpoints,1736
 guillemot_rpe_eco,exceptions,24
-guillemot_rpe_eco,hold_slack_ns,0.014688
+guillemot_rpe_eco,hold_slack_ns,0.009782
 guillemot_rpe_eco,max_delays_ns,1
 guillemot_rpe_eco,period_ns,1
-guillemot_rpe_eco,power_mw,38.1587
-guillemot_rpe_eco,setup_slack_ns,0.011988
-guillemot_rpe_eco,synth_cells,46620
-guillemot_rpe_eco,timed_endpoints,38290
-guillemot_rpe_eco,wire_length_um,347817
+guillemot_rpe_eco,power_mw,38.0171
+guillemot_rpe_eco,setup_slack_ns,0.00713
+guillemot_rpe_eco,synth_cells,46682
+guillemot_rpe_eco,timed_endpoints,38310
+guillemot_rpe_eco,wire_length_um,350455
