@@ -241,7 +241,10 @@ the third edge or earlier does not. The ring reset holds
 ``CTRL.run`` at 0, so it counts as four such cycles: after a ring reset a
 guarded write waits only for ``STATUS.stopped``. Because the core acknowledges a
 clear ``run`` through a synchronizer before ``stopped`` can read 1, a write that
-is accepted can never reach a frame in progress. ``CTRL``, ``ERROR`` and the
+is accepted can never reach a frame in progress, provided the ``clk`` period
+is 4.5 ns or less. With a slower ``clk`` a write on the fourth edge can reach
+a frame that a short run pulse started (integration notes, "Clocks"), which
+is an open item of the current RTL. ``CTRL``, ``ERROR`` and the
 read-only registers are never guarded.
 
 Layer table
