@@ -113,7 +113,6 @@ module rpe_pyramid (
   logic       col_end;
   logic       row_end;
   logic       stream_event;
-  logic       waiting;
 
   assign at_grid_start = (col == 8'd0) & (row[2:0] == 3'd0);
   assign has_credit = (credits != 3'd0);
@@ -132,7 +131,12 @@ module rpe_pyramid (
   assign start = pop & !in_frame & main_user;
   assign discard = pop & !in_frame & !main_user;
   assign advance = pop & (in_frame | main_user);
-  assign waiting = main_valid & !in_frame & main_user & main_run & !pop;
+  // A pix_tuser beat taken with run set holds frame_waiting in every cycle
+  // in which it lies here outside a frame, up to and including the cycle in
+  // which it leaves, and frame_start follows in the next. The flag is not a
+  // register, so the sequencer sees the frame from the cycle after the edge
+  // that took the beat, even when run_core falls at that edge.
+  assign frame_waiting = main_valid & !in_frame & main_user & main_run;
   assign in_frame_next = advance ? !(col_end & row_end) : in_frame;
   assign stream_event = discard | (advance & (main_last != col_end)) | (pop & in_frame & main_user);
 
@@ -174,10 +178,8 @@ module rpe_pyramid (
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start <= 1'b0;
-      frame_waiting <= 1'b0;
     end else begin
       frame_start <= start;
-      frame_waiting <= waiting;
     end
   end
 
