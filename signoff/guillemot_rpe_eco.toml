@@ -21,15 +21,15 @@ start = "build/flow/results/asap7/guillemot_rpe/base/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "outline"]
 except = [
   "u_registers.cfg_round",
-  "_80879_", "_80880_", "_80881_", "_80882_",
-  "_81206_", "_81207_", "_81208_", "_81209_",
-  "_79063_",
+  "_80820_", "_80821_", "_80822_", "_80823_",
+  "_81347_", "_81348_", "_81349_", "_81350_",
+  "_79057_",
 ]
 reason = """\
 u_registers.cfg_round is the ECO's new ring register bit, a new sink on a ring_clk leaf net of the built tree. \
-_80879_ to _80882_ are four core flops that both syntheses name by a counter. The ECO script renames each \
-to its name in the patched netlist (_81206_ to _81209_), so that equiv pairs them by name, and each keeps its \
-cell, place and clock net. _79063_ is the AND3x1 that drove u_ring_node.ring_out_data[31]. That register \
+_80820_ to _80823_ are four core flops that both syntheses name by a counter. The ECO script renames each \
+to its name in the patched netlist (_81347_ to _81350_), so that equiv pairs them by name, and each keeps its \
+cell, place and clock net. _79057_ is the AND3x1 that drove u_ring_node.ring_out_data[31]. That register \
 carries FRAME_SHAPE bit 31 on a read and takes a new next state in the patched netlist, so the ECO script \
 builds its new cone and removes the gate, which nothing reads any more."""
 
