@@ -412,15 +412,22 @@ Core control (in ``guillemot_rpe`` and the sequencer):
   outside a frame leaves the input register and starts its frame, which needs
   a grid credit and ``run_core`` either when the beat was taken or now.
 * ``frame_waiting`` (pyramid) is high while a ``pix_tuser`` beat that was
-  taken with ``run_core`` high waits in the input register for a grid credit.
+  taken with ``run_core`` high lies in the input register outside a frame,
+  from the cycle after the edge that took it up to and including the cycle
+  in which it starts its frame. It is a combinational flag of the input
+  register, so the sequencer counts the frame from that cycle, even when
+  ``run_core`` falls at the edge that took the beat.
 * The sequencer counts frames in progress, one more at ``frame_start`` and
   one less at ``list_done``. ``abort`` sets the count to 1 while
   ``list_sending`` is high and to 0 otherwise, because that list completes
   through ``cand_last`` after the ring reset.
 * ``core_busy`` is high while the count is not zero or ``frame_waiting`` is
   high, ``core_stopped`` while ``run_core`` is low and neither holds, and
-  ``weight_load_enable`` while neither holds. ``frame_waiting`` and these
-  three are registers, and only ``core_rst`` resets the three.
+  ``weight_load_enable`` while neither holds. The three are registers of
+  these conditions, and only ``core_rst`` resets them. ``frame_start``
+  follows ``frame_waiting`` in the next cycle, so ``core_stopped`` reads 0
+  from the edge that takes a ``pix_tuser`` beat with ``run_core`` high until
+  the edge after its frame's ``list_done``.
 
 Pyramid to window (grid row writes):
 ``grid_wr_en``, ``grid_wr_buffer[1:0]``, ``grid_wr_addr[5:0]``,
