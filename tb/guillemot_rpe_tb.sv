@@ -351,7 +351,7 @@ module guillemot_rpe_tb;
   int block_score [BLOCK_FRAMES][BLOCK_ROWS][BLOCK_COLUMNS];
 
   // Write the expected list of a block frame from cand_mem[base] on, and return its beats
-  function automatic int block_list(input int f, input int base);
+  function automatic int block_list(input int f, input int base, input int threshold);
     int list_x [32];
     int list_y [32];
     int list_score [32];
@@ -367,7 +367,7 @@ module guillemot_rpe_tb;
       for (int x = 0; x < BLOCK_COLUMNS; x++) begin
         // Beat earlier neighbours strictly and later ones at least equally
         s = block_score[f][y][x];
-        local_max = (s >= BLOCK_THRESHOLD);
+        local_max = (s >= threshold);
         for (int dy = -1; dy <= 1; dy++) begin
           for (int dx = -1; dx <= 1; dx++) begin
             if ((dx != 0 || dy != 0) && y + dy >= 0 && y + dy < BLOCK_ROWS && x + dx >= 0 &&
@@ -474,7 +474,7 @@ module guillemot_rpe_tb;
     base = 0;
     for (int f = 0; f < BLOCK_FRAMES; f++) begin
       case_frame_base[c][f] = base;
-      case_frame_cands[c][f] = block_list(f, c * MAX_CANDS + base);
+      case_frame_cands[c][f] = block_list(f, c * MAX_CANDS + base, BLOCK_THRESHOLD);
       note($sformatf("block frame %0d: %0d candidate beats", f, case_frame_cands[c][f]));
       base += case_frame_cands[c][f];
     end
@@ -2289,6 +2289,240 @@ module guillemot_rpe_tb;
     frame_count_expect();
   endtask
 
+  // A frame's pix_tuser beat offered so that it transfers in each clk cycle
+  // around the edge at which the core sees run fall, behind a CTRL.run clear
+  // that is followed by a THRESHOLD write on the fourth ring_clk edge, a
+  // weight word or a STATUS read. A frame whose first beat was taken with run
+  // must refuse the write and the word and finish under THRESHOLD 0x80.
+  task automatic test_run_clear_beat();
+    localparam int PASSES = 3;
+    localparam int FIRST_OFFSET = -4;
+    localparam int LAST_OFFSET = 3;
+    localparam int OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
+    localparam int KIND_WRITE = 0;
+    localparam int KIND_WEIGHT = 1;
+    localparam int KIND_STATUS = 2;
+    localparam int LOW_FRAME = BLOCK_FRAMES;
+    localparam int WEIGHT_ADDR = 8;
+    localparam logic [31:0] LOW_THRESHOLD = 32'h0000_0080;
+    localparam logic [31:0] HIGH_THRESHOLD = 32'h0000_007f;
+    int c;
+    int marker;
+    int round;
+    int taken;
+    int guard;
+    int window_slot;
+    int slots [3];
+    int rounds [OFFSETS];
+    int with_run [OFFSETS];
+    bit at_edge;
+    logic [31:0] window_status;
+    logic [31:0] status;
+    logic [31:0] error;
+    logic [31:0] threshold;
+    realtime calibration_time;
+    realtime lag;
+    realtime clear_time;
+    realtime run_edge;
+    realtime target;
+    realtime lead;
+    realtime phase;
+    string kind_name;
+    string beat_state;
+    string frame_state;
+    string where;
+
+    c = CASE_BLOCKS;
+    load_case(CASE_EMPTY);
+    build_block_case();
+    if (case_frame_cands[CASE_EMPTY][0] != 1 || !cand_mem[CASE_EMPTY * MAX_CANDS][30])
+      fail("the empty case does not hold a single beat with the empty bit");
+
+    // Copy block frame 1 into a slot of its own, with its list under THRESHOLD 0x80
+    for (int i = 0; i < case_beats[c]; i++)
+      pixel_mem[c * MAX_PIXELS + LOW_FRAME * case_beats[c] + i] = pixel_mem[c * MAX_PIXELS + case_beats[c] + i];
+    case_frame_base[c][LOW_FRAME] = case_cands[c];
+    case_frame_cands[c][LOW_FRAME] = block_list(1, c * MAX_CANDS + case_cands[c], int'($signed(LOW_THRESHOLD[7:0])));
+
+    power_on_reset();
+    program_case(c, 1'b1);
+    reg_write(ADDR_THRESHOLD, LOW_THRESHOLD);
+    ring_flush();
+    reg_expect("THRESHOLD", ADDR_THRESHOLD, LOW_THRESHOLD, 32'hffff_ffff);
+    error_expect(4'h0, 4'hf);
+    pix_gap_pct = 0;
+    cand_ready_pct = 100;
+    for (int i = 0; i < OFFSETS; i++) begin
+      rounds[i] = 0;
+      with_run[i] = 0;
+    end
+
+    marker = 500;
+    round = 0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int kind = KIND_WRITE; kind <= KIND_STATUS; kind++) begin
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+          case (kind)
+            KIND_WRITE: kind_name = "THRESHOLD write";
+            KIND_WEIGHT: kind_name = "weight word";
+            default: kind_name = "STATUS read";
+          endcase
+          note($sformatf("round %0d: %s behind the run clear, first beat at offset %0d", round, kind_name, offset));
+
+          // Set run, then let the ring phase drift
+          run_set(1'b1);
+          ring_cycles_wait(rnd_range(4, 12));
+
+          // Clear run with no beat offered. pix_tready falls one clk edge after
+          // the edge at which the core sees run fall, which gives that edge's
+          // delay from the driving of the CTRL header.
+          marker++;
+          ring_push(1'b1, header(NODE_ID, OP_WRITE, ADDR_CTRL), 0, EXP_AUTO, marker);
+          ring_push(1'b0, 32'h0, 0, EXP_AUTO, 0);
+          while (marker_seen != marker)
+            @(negedge clk);
+          calibration_time = marker_time;
+          guard = 0;
+          while (pix_tready) begin
+            @(negedge clk);
+            guard++;
+            if (guard > 200)
+              fail("pix_tready stayed high after CTRL.run was cleared");
+          end
+          lag = $realtime - 1.5 * clk_period - calibration_time;
+
+          // Set run again, and drive the next CTRL header at the same phase of clk
+          run_set(1'b1);
+          ring_cycles_wait(6);
+          guard = 0;
+          do begin
+            @(posedge ring_clk);
+            clear_time = $realtime + ring_period / 2.0;
+            phase = clear_time - calibration_time;
+            phase = phase - $floor(phase / clk_period + 0.5) * clk_period;
+            guard++;
+            if (guard > 200)
+              fail("no ring_clk edge repeats the phase of clk of the first run clear");
+          end while (phase > 0.001 || phase < -0.001);
+
+          // Clear run on edge m, then the access under test, then the reads
+          // A weight packet has five words, so its last data word is sampled
+          // on edge m+5 at the earliest.
+          marker++;
+          ring_push(1'b1, header(NODE_ID, OP_WRITE, ADDR_CTRL), 0, EXP_AUTO, marker);
+          ring_push(1'b0, 32'h0, 0, EXP_AUTO, 0);
+          if (kind == KIND_WEIGHT) begin
+            weight_push(WEIGHT_ADDR, weight_mem[c * MAX_WEIGHTS + WEIGHT_ADDR], EXP_UNKNOWN, 0);
+          end else begin
+            ring_push_idle(2);
+            if (kind == KIND_WRITE)
+              write_push(ADDR_THRESHOLD, HIGH_THRESHOLD, EXP_UNKNOWN);
+            else
+              window_slot = read_push(ADDR_STATUS);
+          end
+          slots[0] = read_push(ADDR_STATUS);
+          slots[1] = read_push(ADDR_ERROR);
+          slots[2] = read_push(ADDR_THRESHOLD);
+
+          // Offer the first beat in the clk cycle before the chosen edge
+          run_edge = clear_time + lag;
+          target = run_edge + offset * clk_period;
+          if (target - clk_period < $realtime)
+            fail($sformatf("round %0d: the first beat cannot be offered before offset %0d", round, offset));
+          wait_until(target - clk_period);
+          taken = pix_beats_accepted;
+          frame_push(c, LOW_FRAME, 1'b0, FAULT_NONE, -1);
+          wait_until(target + clk_period);
+          at_edge = (pix_beats_accepted > taken);
+
+          // Wait for the reads
+          if (kind == KIND_STATUS)
+            read_wait(window_slot, window_status);
+          read_wait(slots[0], status);
+          read_wait(slots[1], error);
+          read_wait(slots[2], threshold);
+          if (kind == KIND_WRITE && config_edge - run_clear_edge != 4)
+            fail($sformatf("round %0d: the THRESHOLD write was sampled %0d ring_clk edges after the clear, not 4", round,
+                           config_edge - run_clear_edge));
+
+          // Place the round for the messages
+          phase = clear_time + 2.5 * ring_period - clk_period / 2.0;
+          lead = clk_period - (phase - $floor(phase / clk_period) * clk_period);
+          beat_state = at_edge ? "taken" : "offered";
+          where = $sformatf("round %0d, beat %s at offset %0d from the clk edge at %0.1f ns at which the core sees run fall, ring phase %0.1f ns, run_request falling %0.3f ns before a clk edge",
+                            round, beat_state, offset, run_edge, ring_phase, lead);
+
+          // Check ERROR.config against THRESHOLD, and that no other access changed them
+          if (kind == KIND_WRITE) begin
+            if (error[ERR_CONFIG] == (threshold[7:0] == HIGH_THRESHOLD[7:0]))
+              fail($sformatf("ERROR.config %0d does not match THRESHOLD 0x%02x (%s)", error[ERR_CONFIG], threshold[7:0],
+                             where));
+          end else begin
+            check_value("THRESHOLD behind a run clear without a write", threshold, LOW_THRESHOLD, 32'hffff_ffff);
+            check_value("ERROR.config behind a run clear without a write", error, 32'h0, 32'h1);
+          end
+
+          rounds[offset - FIRST_OFFSET]++;
+          if (status[1]) begin
+            // The beat was taken with run: the frame runs to its list, and the access is refused
+            with_run[offset - FIRST_OFFSET]++;
+            if (offset >= 2)
+              fail($sformatf("a first beat offered two or more clk cycles after the core saw run fall started its frame (%s)",
+                             where));
+            if (kind == KIND_WRITE && !error[ERR_CONFIG])
+              fail($sformatf("THRESHOLD write on the fourth ring_clk edge after the run clear was accepted into the frame whose first beat was taken with run: THRESHOLD 0x%02x, ERROR.config 0 (%s)",
+                             threshold[7:0], where));
+            if (kind == KIND_WEIGHT && !error[ERR_WEIGHT])
+              fail($sformatf("weight word whose last data word was sampled on the fifth ring_clk edge after the run clear was accepted while the frame whose first beat was taken with run was in progress: ERROR.weight 0 (%s)",
+                             where));
+            if (kind == KIND_STATUS && window_status[0])
+              fail($sformatf("STATUS read on the fourth ring_clk edge after the run clear returned stopped 1, busy %0d, while the frame whose first beat was taken with run was in progress (%s)",
+                             window_status[1], where));
+            if (status[0])
+              fail($sformatf("STATUS read after the access returned stopped 1 and busy 1 (%s)", where));
+            list_push(c, LOW_FRAME);
+            wait_lists(200000);
+            if (pix_beats_accepted != taken + case_beats[c])
+              fail($sformatf("%0d beats of the frame taken, expected %0d (%s)", pix_beats_accepted - taken, case_beats[c],
+                             where));
+          end else begin
+            // The beat was taken without run, or not at all: no frame until run is set again
+            if (offset <= -2)
+              fail($sformatf("a first beat taken two or more clk cycles before the core saw run fall started no frame (%s)",
+                             where));
+            core_cycles_wait(200);
+            if (pix_beats_accepted > taken + 2)
+              fail($sformatf("%0d pixel beats taken after a run clear that STATUS.busy says started no frame (%s)",
+                             pix_beats_accepted - taken, where));
+            if (kind == KIND_WRITE && threshold[7:0] == HIGH_THRESHOLD[7:0])
+              list_push(CASE_EMPTY, 0);
+            else
+              list_push(c, LOW_FRAME);
+            run_set(1'b1);
+            wait_lists(200000);
+          end
+          frame_state = status[1] ? "was taken with" : "waited for";
+          note($sformatf("%s: the frame %s run, THRESHOLD 0x%02x, ERROR 0x%x", where, frame_state, threshold[7:0],
+                         error[3:0]));
+
+          // Stop, then restore THRESHOLD and clear ERROR
+          stop_engine();
+          reg_write(ADDR_THRESHOLD, LOW_THRESHOLD);
+          error_clear();
+          reg_expect("THRESHOLD restored", ADDR_THRESHOLD, LOW_THRESHOLD, 32'hffff_ffff);
+          error_expect(4'h0, 4'hf);
+          round++;
+        end
+      end
+    end
+
+    // Report the edge that the offsets found
+    for (int i = 0; i < OFFSETS; i++)
+      note($sformatf("offset %0d: the frame was taken with run in %0d of %0d rounds", FIRST_OFFSET + i, with_run[i],
+                     rounds[i]));
+    frame_count_expect();
+  endtask
+
   // Read one register back to back across a core reset of the shortest
   // length. The reset falls at a fixed offset from a marked ring word, so two
   // calls with one offset see the same alignment of both clocks.
@@ -3116,6 +3350,7 @@ module guillemot_rpe_tb;
       "ring": fork test_ring(); join
       "guard": fork test_guard(); join
       "guard_round_trip": fork test_guard_round_trip(); join
+      "run_clear_beat": fork test_run_clear_beat(); join
       "core_reset": fork test_core_reset(); join
       "ring_reset": fork test_ring_reset(); join
       "stream": fork test_stream(); join
