@@ -148,6 +148,19 @@ runs+=(
   "guard_late_seed2_5ns open:guard_slow_clk rtl 5 +test=guard_round_trip +seed=2 $guard"
 )
 
+# A frame's first beat in each clk cycle around the edge at which the core
+# sees run fall, behind a run clear with a guarded write on the fourth
+# ring_clk edge, a weight word or a STATUS read, with u_run_sync at the RTL's
+# timing and late on its fall
+for period in 1 3 4.5; do
+  suffix=$([ "$period" = 1 ] || echo "_${period}ns")
+  runs+=(
+    "run_clear_seed1$suffix pass rtl $period +test=run_clear_beat +seed=1"
+    "run_clear_seed2$suffix pass rtl $period +test=run_clear_beat +seed=2"
+    "run_clear_late_seed1$suffix pass rtl $period +test=run_clear_beat +seed=1 +sync_late_fall=u_run_sync"
+  )
+done
+
 # Run them, a few at a time
 echo "reset-length: running ${#runs[@]} runs on $jobs threads"
 for entry in "${runs[@]}"; do
