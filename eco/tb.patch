@@ -35,7 +35,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    bit case_loaded [CASES];
    int case_frames [CASES];
    int case_beats [CASES];
-@@ -926,7 +935,7 @@
+@@ -933,7 +942,7 @@
      if (addr == ADDR_CTRL)
        return 32'h0000_0001;
      if (addr == ADDR_FRAME_SHAPE)
@@ -44,7 +44,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      if (addr == ADDR_THRESHOLD)
        return 32'h0000_00ff;
      if (addr == ADDR_LAYERS)
-@@ -1524,10 +1533,15 @@
+@@ -1531,10 +1540,15 @@
  
    task automatic power_on_reset();
      realtime t;
@@ -61,7 +61,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      ring_rst_n = 1'b1;
      t = safe_time($realtime + 0.1 * (rnd() % 200));
      wait_until(t);
-@@ -1592,9 +1606,11 @@
+@@ -1599,9 +1613,11 @@
      int frames;
      longint span;
      real utilization;
@@ -73,7 +73,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      power_on_reset();
      reg_expect("ID", ADDR_ID, ID_VALUE, 32'hffff_ffff);
      program_case(CASE_WORKLOAD, 1'b1);
-@@ -1613,13 +1629,33 @@
+@@ -1620,13 +1636,33 @@
      utilization = real'(frames - 1) * real'(case_macs[CASE_WORKLOAD]) * 100.0 / (32.0 * real'(span));
      note($sformatf("%0d cycles from the first list's end to the last, %0d MACs per frame", span,
                     case_macs[CASE_WORKLOAD]));
@@ -108,7 +108,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    endtask
  
    task automatic test_small();
-@@ -1843,7 +1879,7 @@
+@@ -1924,7 +1960,7 @@
          read_wait(slots[i], value);
      end
      reg_expect("THRESHOLD after writing all ones", ADDR_THRESHOLD, 32'h0000_00ff, 32'hffff_ffff);
@@ -117,7 +117,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      reg_expect("unmapped register", 12'h013, 32'h0, 32'hffff_ffff);
      error_expect(4'h0, 4'hf);
  
-@@ -2062,9 +2098,11 @@
+@@ -2143,9 +2179,11 @@
      verify_config(CASE_TINY);
      frame_count_expect();
  
@@ -131,7 +131,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      error_expect(4'h0, 4'hf);
  
      note("weight load while CTRL.run is set and the engine waits for a frame");
-@@ -2820,6 +2858,146 @@
+@@ -3252,6 +3290,146 @@
      end
    endtask
  
@@ -278,7 +278,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
    //--------------------------------------------------------------------------
    // Main
    //--------------------------------------------------------------------------
-@@ -2828,6 +3006,7 @@
+@@ -3260,6 +3438,7 @@
  
    initial begin : main
      string text;
@@ -286,7 +286,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
      for (int i = 0; i < 64; i++) begin
        reg_value[i] = 32'h0;
-@@ -2848,6 +3027,8 @@
+@@ -3280,6 +3459,8 @@
        list_done_cycle[i] = 0;
      for (int c = 0; c < CASES; c++)
        case_loaded[c] = 1'b0;
@@ -295,7 +295,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
  
      // Options
      $timeformat(-9, 1, " ns", 0);
-@@ -2881,10 +3062,19 @@
+@@ -3313,10 +3494,19 @@
        rng_state = 1;
      void'(rnd());
  
@@ -319,7 +319,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
      if ($value$plusargs("watchdog_us=%s", text))
        watchdog_us = text.atoreal();
      note($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns at phase %0.1f ns", test_name, seed,
-@@ -2911,19 +3101,23 @@
+@@ -3343,20 +3533,24 @@
      join_none
  
      // Each test runs in a process of its own, which keeps the compiled bench small
@@ -330,6 +330,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 -      "ring": fork test_ring(); join
 -      "guard": fork test_guard(); join
 -      "guard_round_trip": fork test_guard_round_trip(); join
+-      "run_clear_beat": fork test_run_clear_beat(); join
 -      "core_reset": fork test_core_reset(); join
 -      "ring_reset": fork test_ring_reset(); join
 -      "stream": fork test_stream(); join
@@ -345,6 +346,7 @@ Made by make eco-patch AREA=tb NAME=tb: diff -u of tb/guillemot_rpe_tb.sv
 +        "ring": fork test_ring(); join
 +        "guard": fork test_guard(); join
 +        "guard_round_trip": fork test_guard_round_trip(); join
++        "run_clear_beat": fork test_run_clear_beat(); join
 +        "core_reset": fork test_core_reset(); join
 +        "ring_reset": fork test_ring_reset(); join
 +        "stream": fork test_stream(); join
