@@ -547,3 +547,44 @@ the derivation, stays open.
        until then.
      - Reset-length runs ``guard_round_trip``: pass at 1 and 4.5 ns, and
        the 5 ns run is open (``signoff/pending``, ``guard_slow_clk``).
+
+Run clear at a first beat
+-------------------------
+
+One more case of FC-1's cause was found after run 40: a first beat taken in
+the very ``clk`` cycle in which the core sees run fall. The RTL repair is in
+commit e065597, and the bench test and reset-length runs that fail on the
+RTL before it are in c63636e and 5f23bfe. Run 41 lays out both revisions with
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC-1
+     - high
+     - A ``pix_tuser`` beat taken at the ``clk`` edge at which ``run_core``
+       falls was stored with run set, but ``frame_waiting`` was registered
+       from the input register and rose only one cycle later. In the cycle
+       between, ``run_core`` was already low and nothing counted the beat,
+       so ``core_stopped`` was 1 for one ``clk`` cycle between cycles in
+       which it was 0. With ``clk`` slower than about 2.25 ns a ring edge
+       could sample that pulse: ``STATUS`` read ``stopped`` 1 and ``busy``
+       0, and a guarded write or weight word on the fourth ring edge after
+       the run clear was taken into the frame.
+     - ``frame_waiting`` is a combinational flag of the pyramid's input
+       register: a valid ``pix_tuser`` beat outside a frame that was taken
+       with run. It counts the beat from the cycle after the edge that takes
+       it, which is the first cycle in which ``run_core`` can read 0, so
+       ``core_stopped`` stays 0 from that edge until the edge after the
+       frame's ``list_done``. Stopping takes no extra cycle.
+     - Reset-length runs ``run_clear_beat`` (bench test of the same name),
+       which fail on the RTL before the repair at 3 and 4.5 ns (a
+       ``THRESHOLD`` write, a weight word and a ``STATUS`` read on the
+       fourth and fifth ring edges) and pass at 1 ns; all nine pass after
+       it.
