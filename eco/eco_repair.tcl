@@ -56,24 +56,39 @@ report_checks -path_delay max -to $endpoint_pins -fields {cap slew fanout} -digi
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold every start cell, and every net that no new cell drives
+# Hold every start cell, and every net that no new cell drives. A net of
+# the base that a new cell reads through a data pin is held too, but is
+# first free for the repair of slew and capacitance alone: the ECO can hang
+# a new load far from a weak base driver (run 41: a new inverter 110 um from
+# the x1 output of u_mac_array.product_first read 389 ps of slew at sign-off,
+# on a net that the repair could not touch). Buffering such a net keeps the
+# driver and its other loads as they were.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+set read_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set own 0
+  set read 0
   foreach iterm [$net getITerms] {
-    if {[dict exists $new_cells [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
+    if {![dict exists $new_cells [[$iterm getInst] getName]]} continue
+    if {[$iterm isOutputSignal]} {
       set own 1
+    } elseif {[lsearch -exact {SE SI CLK} [[$iterm getMTerm] getName]] < 0} {
+      set read 1
     }
   }
-  if {!$own} {
+  if {$own} continue
+  if {$read} {
+    lappend read_nets $net
+  } else {
     $net setDoNotTouch 1
   }
 }
+puts "eco: [llength $read_nets] nets of the base that new cells read are free for the slew repair"
 
 # Repair the new logic
 # Margins in ps, the session's unit: 25 ps of hold as the base flow has, and
@@ -81,7 +96,12 @@ foreach net [$block getNets] {
 # changed endpoint 26 ps below this estimate (-127 against -101 ps).
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+# Slew to 30 % under the limit, as the base flow repairs after global route
+# (flow/global_route_repair.tcl), since the estimate reads long nets short
+repair_design -slew_margin 30
+foreach net $read_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -setup -hold -setup_margin 30 -hold_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach net [$block getNets] {
   $net setDoNotTouch 0
