@@ -212,11 +212,12 @@ Parasitics             ``guillemot_rpe.spef``
 Constraints            ``guillemot_rpe_func.sdc``, ``guillemot_rpe_shift.sdc``
 =====================  =================================================
 
-The views were written from run 40's base and ECO layouts, both signed
+The views were written from run 41's base and ECO layouts, both signed
 off. The two revisions' LEF abstracts are identical, byte for byte.
 Clock-to-output at the ports counts from the clock port through the block's
 tree: ``cand_valid`` at the smallest load and clock slew of the tables takes
-511 ps at SS and 295 ps at FF in both revisions' views.
+523 ps at SS and 299 ps at FF in the base's views, and 524 ps and 299 ps in
+the ECO's.
 
 The SRAMs inside have typical timing only, so the Liberty views of the block
 are estimates where macro paths bind.

@@ -58,6 +58,9 @@ Run    Commit   Stage reached          WNS (ps)  TNS (ns)  Hold      Overflow  D
 40     78988db  GDS, sign-off failed   +6.4      0         +9.7      0         0       13,638      ``40_frame_count_repair.rst``
 40     91b9dbd  GDS and sign-off       +4.3      0         +10.5     0         0       13,660      ``40_frame_count_repair.rst``
 40     2d7dccd  ECO GDS and sign-off   +7.1      0         +9.8      n/a       0       13,683      ``40_frame_count_repair.rst``
+41     e065597  GDS and sign-off       +8.6      0         +10.0     0         0       13,647      ``41_run_clear_repair.rst``
+41     1bbadba  ECO GDS, failed slew   +9.8      0         +11.3     n/a       0       13,670      ``41_run_clear_repair.rst``
+41     0f49c14  ECO GDS and sign-off   +6.8      0         +10.3     n/a       0       13,671      ``41_run_clear_repair.rst``
 =====  =======  =====================  ========  ========  ========  ========  ======  ==========  ====================================
 
 Pictures
@@ -66,10 +69,10 @@ Pictures
 ==========================  ==========================================================================
 File                        Drawn from
 ==========================  ==========================================================================
-``layout_placed.png``       run 40's detailed placement (``3_place.odb``), routing layers hidden
+``layout_placed.png``       run 41's detailed placement (``3_place.odb``), routing layers hidden
                             (``scripts/layout_image.tcl``, ``LAYOUT_CELLS_ONLY=1``)
-``layout_routed.png``       run 40's final base layout without the M8 and M9 straps
+``layout_routed.png``       run 41's final base layout without the M8 and M9 straps
                             (``scripts/layout_image.tcl``)
-``layout_eco.png``          run 40's ECO layout, the ECO's cells highlighted
+``layout_eco.png``          run 41's signed-off ECO layout, the ECO's cells highlighted
 ``layout_trial_final.png``  the trial layout of run 08
 ==========================  ==========================================================================

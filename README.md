@@ -11,7 +11,7 @@ weights. The block is about 50,000 cells and 11 SRAM macros in ASAP7 at
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed base layout of run 40, west end on the left,
+The picture is the routed base layout of run 41, west end on the left,
 drawn without the M8 and M9 power straps that cover the whole strip. It shows
 the pyramid buffers and the two upright grid-buffer columns, the feature
 banks, the weight banks around the array, and the upright heatmap buffer at
@@ -27,49 +27,52 @@ requantization, and the **ECO** revision adds rounding to nearest behind bit
 - **Release 1.1 is commit c099db8**, with both revisions signed off (runs 25
   to 27). It is the last release.
 - **Main gives SIGNOFF PASS in both revisions but is not released.** Its RTL keeps the core's count
-  of frames in progress true through a waiting first beat and a ring reset,
-  and its ring side ignores the ring reset's own clear of the stream error
-  state. In run 40, `make signoff` laid out both revisions with that RTL and
-  both gave SIGNOFF PASS with every own check, and `runs/signoff.csv` holds
-  their recorded figures. The hand-off views of both revisions were written
-  from run 40's layouts. Release 1.2 has not been made: it still needs a
+  of frames in progress true through a waiting first beat, a first beat
+  taken in the cycle in which the core sees run fall, and a ring reset, and
+  its ring side ignores the ring reset's own clear of the stream error
+  state. In run 41, `make signoff` laid out both revisions with that RTL;
+  the base gave SIGNOFF PASS with every own check, and the ECO revision,
+  made again after a repair of the ECO's slew repair, gave SIGNOFF PASS with
+  every own check. `runs/signoff.csv` holds their recorded figures. The
+  hand-off views of both revisions were written from run 41's signed-off
+  layouts. Release 1.2 has not been made: it still needs a
   release run from a clean checkout of one commit and `make release`.
 - `signoff/pending` lists one open item, `guard_slow_clk`: the write guard
   holds only for a `clk` period of 4.5 ns or less, against the 5 ns that the
   integration notes allowed. The integration notes now ask for 4.5 ns.
 
-Both columns give run 40. Targets marked release 1.2 are that release's.
+Both columns give run 41. Targets marked release 1.2 are that release's.
 
 | Target | Base revision: measured | ECO revision: measured | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +4.3 ps at sign-off (run 40) | setup WNS +7.1 ps (run 40) | met |
-| Hold at SS and FF, 8 ps uncertainty, and at least +5 ps (release 1.2) | hold WNS +10.5 ps at FF, +40.4 ps at SS, both modes (run 40) | +9.8 ps at FF, +38.3 ps at SS (run 40) | met |
-| Setup WNS at SS at least +10 ps (release 1.2) | +4.3 ps (run 40), on the array's accumulator loop (`column_sum` to `entry`) | n/a | not met, 5.7 ps short |
-| Hold buffers at most 4,000, the routed stage's included (release 1.2) | 1,214 (run 40), against 12,660 in release 1.1 | n/a | met |
-| Cells without fillers, taps and decaps at most 55,000 (release 1.2) | 51,238 (run 40), against 62,791 | 51,468 (run 40) | met |
-| Standard-cell power on the workload not above release 1.1's 11.3 mW | 11.16 mW at SS (run 40, `make measure`) | n/a | met |
-| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 40) | the same (run 40) | met |
-| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 40) | the same (run 40) | met |
-| Slew at most 320 ps | electrical passes (run 40) | electrical passes (run 40) | met |
-| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 27.0 ps, insertion 349 ps on average (315 to 380) at SS, `scripts/clock_report.tcl` (run 40) | tree unchanged (frozen check), skew 25.5 ps, insertion 350 ps (run 40) | skew met, insertion 16 % over the plan |
-| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames on the workload table, sign-off goal (run 40) | 88.75 % with rounding on and off (run 40) | met |
-| About 50,000 cells, at most 100,000 synthesized | 46,518 synthesized (run 40) | 46,682 synthesized (run 40) | met |
-| ECO: at most 300 cells added or moved, with clock tree, macros, pins and outline kept | n/a | 235 added, 0 moved (5 removed, 0 resized), no hold cell needed, frozen check passes with the ten named exceptions (run 40) | met |
-| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 40) | met |
-| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um (run 40) | same outline (run 40) | met |
-| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 40) | pins frozen (run 40) | met |
-| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 6 passes (run 40) | 0 markers after 7 passes (run 40) | met |
-| Static IR drop within 2 % per rail | 0.64 % (VDD) and 0.81 % (VSS) at 37.7 mW, fed at both ends of every M9 strap (run 40) | 0.64 % and 0.81 % (run 40) | met |
-| SLVT at most 28 % of cells | 2.1 % of 51,238 cells (run 40) | 2.1 % of 51,468 cells (run 40) | met |
-| Full scan, 8 chains, clock gating | 9,016 scan flops in 8 chains stitched by clock-gate group, 73 hops between groups, every chain shifts on the final netlist (run 40) | all 8 chains shift on the ECO netlist (run 40) | met |
-| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers, `clk` at 1 and 5 ns | every reset run of `make reset-length` as expected (run 40) | bench at these lengths (run 40) | met |
-| Guarded writes never reach a frame in progress (interface document, "Configuration writes") | holds with `clk` at 4.5 ns or faster; at 5 ns the reset-length check's write guard run fails, listed in `signoff/pending` as `guard_slow_clk` (run 40) | the same RTL | open above 4.5 ns |
-| Bench, coverage, mutants | bench 16 of 16, 100 % of lines and branches, mutants pass (run 40) | the same on the patched RTL (run 40) | met |
-| DRC and LVS | DRC deck clean on its 58 drawn windows, LVS clean (run 40) | the same (run 40) | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5 % OCV, 30 ps setup uncertainty | setup WNS +8.6 ps at sign-off (run 41) | setup WNS +6.8 ps (run 41) | met |
+| Hold at SS and FF, 8 ps uncertainty, and at least +5 ps (release 1.2) | hold WNS +10.0 ps at FF, +35.5 ps at SS, both modes (run 41) | +10.3 ps at FF, +35.2 ps at SS (run 41) | met |
+| Setup WNS at SS at least +10 ps (release 1.2) | +8.6 ps (run 41), on the array's accumulator loop (`column_sum` to `entry`) | n/a | not met, 1.4 ps short |
+| Hold buffers at most 4,000, the routed stage's included (release 1.2) | 1,115 (run 41, `make measure`), against 12,660 in release 1.1 | n/a | met |
+| Cells without fillers, taps and decaps at most 55,000 (release 1.2) | 51,249 (run 41), against 62,791 | 51,484 (run 41) | met |
+| Standard-cell power on the workload not above release 1.1's 11.3 mW | 11.16 mW at SS (run 41, `make measure`) | n/a | met |
+| Ring clock 100 MHz, crossings within 1.0 ns | sign-off's constrained, crossings and slack checks pass (run 41) | the same (run 41) | met |
+| Port budgets (pixels 350 ps, candidates 500 ps, ring 4.5 ns) | sign-off's sdc and slack checks pass (run 41) | the same (run 41) | met |
+| Slew at most 320 ps | electrical passes (run 41) | electrical passes on the second ECO layout; the first failed at 389 ps (run 41) | met |
+| Skew at port registers (plan 30 ps), insertion (plan about 300 ps at SS) | clk skew 20.0 ps, insertion 339 ps on average (292 to 380) at SS, `scripts/clock_report.tcl` (run 41) | tree unchanged (frozen check), skew 20.3 ps, insertion 340 ps (run 41) | skew met, insertion 13 % over the plan |
+| Throughput, 28 of 32 MACs per cycle (87.5 %) | 88.75 % over back-to-back frames on the workload table, sign-off goal (run 41) | 88.75 % with rounding on and off (run 41) | met |
+| About 50,000 cells, at most 100,000 synthesized | 46,488 synthesized (run 41) | 46,752 synthesized (run 41) | met |
+| ECO: at most 300 cells added or moved, with clock tree, macros, pins and outline kept | n/a | 240 added, 0 moved (5 removed, 0 resized), no hold cell needed, frozen check passes with the ten named exceptions (run 41) | met |
+| ECO netlist equivalent to the resynthesized patched RTL | n/a | sign-off's equiv passes (run 41) | met |
+| Outline 5:1 at 52 % starting utilization, die as frozen | die 359.10 x 71.82 um (25,791 um2, the locked goal), core 353.70 x 70.74 um (run 41) | same outline (run 41) | met |
+| Pins: pixels north, candidates south, ring east | as planned, `scripts/check_floorplan.tcl` on the final layout (run 41) | pins frozen (run 41) | met |
+| Signal routing on M1 to M7 | every net on M2 to M7, 0 router markers after 7 passes (run 41) | 0 markers after 7 passes (run 41) | met |
+| Static IR drop within 2 % per rail | 0.80 % (VDD) and 0.86 % (VSS) at 37.7 mW, fed at both ends of every M9 strap (run 41) | 0.81 % and 0.87 % at 38.0 mW (run 41) | met |
+| SLVT at most 28 % of cells | 3.0 % of 51,249 cells (run 41) | 3.0 % of 51,484 cells (run 41) | met |
+| Full scan, 8 chains, clock gating | 9,015 scan flops in 8 chains stitched by clock-gate group, 72 hops between groups, every chain shifts on the final netlist (run 41) | all 8 chains shift on the ECO netlist (run 41) | met |
+| Resets at the minimum length (`rst_n` 60 ns, `ring_rst_n` 40 ns), alone and together, late synchronizers, `clk` at 1 and 5 ns | every reset run of `make reset-length` as expected (run 41) | bench at these lengths (run 41) | met |
+| Guarded writes never reach a frame in progress (interface document, "Configuration writes") | holds with `clk` at 4.5 ns or faster: the reset-length check's `run_clear_beat` runs at 1, 3 and 4.5 ns pass; at 5 ns its write guard run fails, listed in `signoff/pending` as `guard_slow_clk` (run 41) | the same RTL | open above 4.5 ns |
+| Bench, coverage, mutants | bench 16 of 16, 100 % of lines and branches, mutants pass with five survivors (run 41) | the same on the patched RTL, five survivors (run 41) | met |
+| DRC and LVS | DRC deck clean on its 58 drawn windows, LVS clean (run 41) | the same (run 41) | met |
 
 Every run is listed with its commit in the run table in `runs/`, and
 sign-off's main figures of both revisions are in `runs/signoff.csv`, as run
-40 recorded them. Figures that touch the SRAM macros are estimates, because their
+41 recorded them. Figures that touch the SRAM macros are estimates, because their
 views are typical-only placeholders. Sign-off counts each macro at the
 specification's power through run-time copies of those views without their
 power tables (`flow/macro_views.tcl`).
