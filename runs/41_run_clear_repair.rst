@@ -26,11 +26,14 @@ Base layout
 ===============  ============  =======================================
 Stage            Time          Result
 ===============  ============  =======================================
-Clock tree       8 min 14 s    11 hold buffers at the tree
+Clock tree       8 min 14 s    971 of the final layout's hold
+                               buffers come from this stage
+                               (``make measure``)
 Global route     5 min 30 s    57 slew violations repaired (87
                                buffers in 53 nets, 4 cells resized),
                                setup repaired from -50.6 to +0.2 ps,
-                               14 hold buffers; after them setup
+                               then hold (144 of the final layout's
+                               hold buffers); after them setup
                                -6.20 ps and hold +18.01 ps on the
                                global route's estimate, no overflow
 Detailed route   43 min 48 s   15,766, 1,554, 854, 33, 6, 6, 0 markers
@@ -161,10 +164,8 @@ ECO cells added / moved                    235 / 0          240 / 0          300
 
 The worst setup path is the array's accumulator loop
 (``u_mac_array.column_sum`` to ``g_position[*].entry``) again, at +8.6 ps,
-1.4 ps short of release 1.2's +10 ps. The repair removes one register and
-one gate from the pyramid, far from the array, so the change against run 40
-comes from placement and the tree, not from the repair's logic; its cause
-was not looked into.
+1.4 ps short of release 1.2's +10 ps. Why it moved against run 40 was not
+looked into.
 
 Not checked or left open
 ------------------------
@@ -175,7 +176,8 @@ Not checked or left open
   was not run.
 - ``make measure-hold`` was not run on this layout.
 - The lock check was not applicable in the clone (no locked limits beside
-  it).
+  it). In the repository, ``signoff run --only lock`` passes for both
+  revisions' configurations at commit 6427da8.
 - Release 1.2's setup target of +10 ps is not met in either revision
   (+8.6 ps in the base, +6.8 ps in the ECO).
 - The first ECO layout's views were written before its sign-off failed and
